@@ -20,6 +20,8 @@ macro                    outline (um)        pins
 ``fakeregfile_128x64``   8.360 x 33.600      all signal pins on one side edge (M4), supplies on M4
 =======================  ==================  =====================================================
 
+The kit's view of ``fakeregfile_128x64`` starts its M4 supply stripes (96 nm wide) 24 nm from the pin edge, level with a quarter of the pins, some of which touch a stripe's long edge. The technology's M4 rules ask 72 nm between a wide wire and a minimum one, so no wire can reach those pins legally. The flow places and routes with a copy of the view, made at run time by ``flow/bsf_top/regfile_lef.tcl``, whose stripes and M4 obstruction start 0.3 um in from the pin edge. Sign-off reads the kit's own view, so the router's wires into the first 0.3 um of each register file show there as spacing faults and shorts. These stay open in ``signoff/pending`` until a register file with room at its pins replaces the kit's; ``doc/integration.rst`` asks the chip for one.
+
 Placement sites are 0.054 by 0.270 um. Lanes are placed on multiples of 0.432 um in x, the least common multiple of the site width and the M5 pitch (0.048 um), so that the lanes' M5 pins and the top's edge pins above them share tracks.
 
 Spine column

@@ -38,3 +38,8 @@ Hand-off views
 --------------
 
 For each level the hand-off contains the GDS, the abstract LEF, Liberty timing views for the SS, TT and FF corners, the netlist, SPEF for each corner and the constraints of both modes (``func`` and ``shift``). The make targets that build them are listed in the README.
+
+Memories
+--------
+
+The block is laid out with the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` views, which carry no layout. The memories that replace them must keep the pin positions and outlines of those views. The register file must also leave the first 0.3 um behind its pin edge free of M4 supply and obstruction, because the kit's view puts its M4 stripes too close to a quarter of its pins for any legal wire to reach them (see :doc:`floorplan`, macro outlines).

@@ -21,11 +21,28 @@ write_figures groute $report_dir/groute_figures.txt
 # shift mode needs and the ports' own buffers are kept from the setup repair,
 # which would otherwise take them out.
 set_dont_touch [get_cells -quiet {hold* input*}]
+# The functional mode holds clk_scan at 0, so repair takes its distribution for
+# a slow data net and buffers it branch by branch, which skewed the shift mode's
+# clocks (150 ps more to one lane's clk_tx mux on a first route). It is kept as
+# the hold stage balanced it, up to the clock muxes.
+proc scan_clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend nets {*}[scan_clock_nets [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $nets
+}
+set scan_clock_nets [scan_clock_nets [[ord::get_db_block] findNet clk_scan]]
+set_dont_touch [get_nets [lmap net $scan_clock_nets {$net getName}]]
+puts "route: [llength $scan_clock_nets] nets of the clk_scan distribution kept from repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup
 free_hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -80,7 +80,8 @@ proc nearest_path {items start} {
 proc drop_idle_buffers {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [[$driver getInst] isDoNotTouch]} {
       return
     }
     foreach iterm [$net getITerms] {
@@ -96,11 +97,27 @@ proc drop_idle_buffers {net} {
   }
 }
 
+# The nets that a move leaves are cleared of idle buffers only once the whole
+# chain is stitched again, since a later move may still use them.
+set left_nets {}
 proc move_input {iterm net} {
   set old_net [$iterm getNet]
+  if {$old_net eq $net} {
+    return
+  }
   $iterm disconnect
-  drop_idle_buffers $old_net
+  lappend ::left_nets [$old_net getName]
   $iterm connect $net
+}
+
+proc drop_left_nets {} {
+  foreach name $::left_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      drop_idle_buffers $net
+    }
+  }
+  set ::left_nets {}
 }
 
 proc hops {flops} {
@@ -244,6 +261,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend chain_order [$exit getInst]
     }
   }
+  drop_left_nets
   foreach inst $chain_order {
     set name [string map {\\ {}} [$inst getName]]
     lappend new_lines "$chain $name [dict get $domain_of $name]"
@@ -273,3 +291,58 @@ foreach inst [$db_block getInsts] {
   }
 }
 puts "scan order: $enable_buffers scan enable leaf buffers made BUFx4"
+
+# A top chain spans up to half the die, and one chain buffer driving its 25
+# leaf buffers over that span gave their inputs 260 ps of slew at SS, against
+# the 250 ps limit. A middle level of buffers takes the leaves in groups of up
+# to six along a short path from the chain buffer, each at its group's centre.
+set mid_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set mid_buffers 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set chain_buffer [$db_block findInst scan_en_chain_$chain]
+  set trunk [$db_block findNet scan_en_net_$chain]
+  if {$chain_buffer eq "NULL" || $trunk eq "NULL"} {
+    error "scan order: no scan enable buffer for chain $chain"
+  }
+  set leaves {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaves [list $iterm [center_of [$iterm getInst]]]
+    }
+  }
+  set path [nearest_path $leaves [center_of $chain_buffer]]
+  # the tree is kept from repair, and kept nets and cells take no new connection
+  $trunk setDoNotTouch 0
+  set group 0
+  for {set first 0} {$first < [llength $path]} {incr first 6} {
+    set members [lrange $path $first [expr {$first + 5}]]
+    set mid [odb::dbInst_create $db_block $mid_master "scan_en_mid_${chain}_$group"]
+    set mid_net [odb::dbNet_create $db_block "scan_en_net_${chain}_mid$group"]
+    [$mid findITerm A] connect $trunk
+    [$mid findITerm Y] connect $mid_net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm center
+      set leaf [$iterm getInst]
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $mid_net
+      $leaf setDoNotTouch $kept
+      incr sum_x [lindex $center 0]
+      incr sum_y [lindex $center 1]
+    }
+    set count [llength $members]
+    $mid setLocation [expr {$sum_x / $count - [$mid_master getWidth] / 2}] \
+      [expr {$sum_y / $count - [$mid_master getHeight] / 2}]
+    $mid setPlacementStatus PLACED
+    $mid setDoNotTouch 1
+    $mid_net setDoNotTouch 1
+    incr group
+    incr mid_buffers
+  }
+  $trunk setDoNotTouch 1
+}
+global_connect
+puts "scan order: $mid_buffers scan enable buffers between the chain buffers and the leaves"

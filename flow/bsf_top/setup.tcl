@@ -26,9 +26,14 @@ set scan_enable_group 24
 # placement, with a buffer behind every input, placed by hand where case analysis holds the port
 set place_density 0.60
 set case_inputs {scan_mode}
+set keep_port_buffers 1
 
 # clock trees and hold, in ps
 set hold_margin 15
+# On global routes the margin that covered the placement's estimates took 3,943
+# more hold cells, nearly all on scan inputs whose slack lay between 0 and 15 ps;
+# routed slack stays within a few ps of the global routes' estimate.
+set route_hold_margin 8
 
 # routing
 set route_adjustment 0.25

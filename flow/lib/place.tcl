@@ -5,6 +5,21 @@ source flow/lib/report.tcl
 # a buffer behind every input, placed by hand where case analysis holds the port constant
 if {[info exists case_inputs]} {
   buffer_ports -inputs
+  # a level whose inputs run far keeps their buffers from setup repair, which
+  # otherwise takes one out where the port's own path is the worst
+  # (buffer_ports leaves a port alone that drives a buffer of global placement's already)
+  if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] setDoNotTouch 1
+        }
+      }
+    }
+  }
   foreach port $case_inputs {
     set_dont_touch [insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered]
   }

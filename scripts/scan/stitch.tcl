@@ -48,6 +48,14 @@ proc clock_domain {inst} {
   return $driver
 }
 
+# a domain for the report: its clock port, or the clock mux or divider that starts it
+proc domain_name {domain} {
+  if {[string match *_p_odb__dbInst $domain]} {
+    return [plain_name $domain]
+  }
+  return $domain
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -303,7 +311,7 @@ foreach inst $flops {
   incr synchronizers $first_stage($inst)
 }
 puts $file [format "flops %d, domains %s, synchronizer first stages %d, lockup latches %d, scan enable buffers %d, spread %.1f%%" \
-  $total [join $domains ,] $synchronizers $lockups $tree_buffers $spread]
+  $total [join [lmap name $domains {domain_name $name}] ,] $synchronizers $lockups $tree_buffers $spread]
 close $file
 set file [open $::env(FLOW_SCAN_ORDER) w]
 set chain 0
