@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 lane = "build/bsf_lane"
+top = "build/bsf_top"
 
 [files]
-synth = "build/bsf_top/synth.v"
-def = "build/bsf_top/final.def"
-gds = "build/bsf_top/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"

@@ -272,6 +272,103 @@ set leads [lsort -real $leads]
 puts [format "clock: %d SRAM clock pins ahead of their registers by %.1f to %.1f ps, buffer and wire %.1f ps + %.2f ps/um" \
   [llength $hung] [lindex $leads 0] [lindex $leads end] $base $slope]
 
+# Leaf balance
+# The tree builder balances the gated branches only coarsely: the leaves of the
+# ingress and of the registers ended 60 to 100 ps ahead of the tile buffers',
+# which it had balanced to the lanes. That lead took as much from the ingress
+# inputs' setup, whose budget counts from the mean register, and made most of
+# the block's skew. Each clk_core leaf that drives only registers and lies more
+# than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf
+# buffer: one first, to measure what a cell gives there, then the rest at once,
+# then one more where the leaf is still more than half a cell short.
+proc leaf_nets {} {
+  set leaves {}
+  foreach register [all_registers -edge_triggered -clock clk_core] {
+    if {![string match SDF* [get_property $register ref_name]]} {
+      continue
+    }
+    set iterm [$::db_block findITerm [get_full_name $register]/CLK]
+    dict lappend leaves [[$iterm getNet] getName] [get_pins [get_full_name $register]/CLK]
+  }
+  set kept {}
+  dict for {name pins} $leaves {
+    set net [$::db_block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set only_registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set only_registers 0
+      }
+    }
+    if {$only_registers} {
+      dict set kept $name [list [$driver getInst] $pins]
+    }
+  }
+  return $kept
+}
+
+proc delay_leaf {leaf_buffer count} {
+  set box [$leaf_buffer getBBox]
+  set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [$leaf_buffer getName]/A] \
+      -location $location -buffer_name clock_balance -net_name clock_balance]
+    set_dont_touch $cell
+  }
+}
+
+set leaves [leaf_nets]
+set tile_pins {}
+dict for {name entry} $leaves {
+  foreach pin [lindex $entry 1] {
+    if {[string match u_tile_buffer* [get_full_name $pin]]} {
+      lappend tile_pins $pin
+    }
+  }
+}
+set leaf_target [branch_mean $tile_pins]
+set lagging {}
+dict for {name entry} $leaves {
+  lassign $entry leaf_buffer pins
+  set mean [branch_mean $pins]
+  if {$mean < $leaf_target - 10.0} {
+    lappend lagging [list $leaf_buffer $pins $mean]
+    delay_leaf $leaf_buffer 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set balance_cells [llength $lagging]
+set corrected {}
+foreach entry $lagging {
+  lassign $entry leaf_buffer pins before
+  set after [branch_mean $pins]
+  set gain [expr {max(5.0, $after - $before)}]
+  set more [expr {int(round(($leaf_target - $after) / $gain))}]
+  if {$more > 0} {
+    delay_leaf $leaf_buffer $more
+    incr balance_cells $more
+  }
+  lappend corrected [list $leaf_buffer $pins $gain]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $corrected {
+  lassign $entry leaf_buffer pins gain
+  if {$leaf_target - [branch_mean $pins] > $gain / 2} {
+    delay_leaf $leaf_buffer 1
+    incr balance_cells
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set means [lsort -real [lmap entry $lagging {branch_mean [lindex $entry 1]}]]
+puts [format "clock: %d of %d leaves behind %d delay cells, now at %.1f to %.1f ps against the tile buffers' %.1f ps" \
+  [llength $lagging] [dict size $leaves] $balance_cells [lindex $means 0] [lindex $means end] $leaf_target]
+
 # Divider data
 # Clocked from the root, the divider changes a few hundred picoseconds before
 # the clk_core registers that read cfg_phase, and before the next flip-flop of

@@ -34,6 +34,10 @@ set hold_margin 15
 # more hold cells, nearly all on scan inputs whose slack lay between 0 and 15 ps;
 # routed slack stays within a few ps of the global routes' estimate.
 set route_hold_margin 8
+# the ECO on the routed wires: ends within this of setup are looked at, and hold
+# keeps this much at every corner in both modes
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # routing
 set route_adjustment 0.25

@@ -28,12 +28,31 @@ $(BUILD)/bsf_top/cts.odb: $(BUILD)/bsf_top/cts.stamp
 	@$(call run_layout,bsf_top,flow/bsf_top/cts.tcl,$(BUILD)/bsf_top/place.odb,$@,$(bsf_top_SDC),$(BUILD)/bsf_top/cts.log)
 	@cat $(BUILD)/bsf_top/reports/cts_figures.txt
 
-$(BUILD)/bsf_top/hold.stamp: FORCE | $(BUILD)/bsf_top/cts.odb
-	@$(stamp) $@ $(call hold_inputs,bsf_top) flow/bsf_top/hold.tcl $(top_scripts)
+# shift mode: clk_scan buffered at SS and FF, its muxes balanced at FF, then hold at SS and FF
+top_shift_inputs = $(bsf_top_SDC_SHIFT) tools/flow.mk $(addprefix flow/lib/,platform.tcl setup.tcl stage.tcl report.tcl) \
+  flow/bsf_top/setup.tcl $(top_scripts)
+
+$(BUILD)/bsf_top/scan_clock.stamp: FORCE | $(BUILD)/bsf_top/cts.odb
+	@$(stamp) $@ $(BUILD)/bsf_top/cts.odb flow/bsf_top/scan_clock.tcl $(top_shift_inputs)
+
+$(BUILD)/bsf_top/scan_clock.odb: $(BUILD)/bsf_top/scan_clock.stamp
+	@echo "clk_scan distribution of bsf_top"
+	@$(call run_layout,bsf_top,flow/bsf_top/scan_clock.tcl,$(BUILD)/bsf_top/cts.odb,$@,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/scan_clock.log)
+
+$(BUILD)/bsf_top/balance.stamp: FORCE | $(BUILD)/bsf_top/scan_clock.odb
+	@$(stamp) $@ $(BUILD)/bsf_top/scan_clock.odb flow/bsf_top/balance.tcl $(top_shift_inputs)
+
+$(BUILD)/bsf_top/balance.odb: $(BUILD)/bsf_top/balance.stamp
+	@echo "clk_scan muxes of bsf_top balanced at FF"
+	@$(call run_layout_corner,bsf_top,flow/bsf_top/balance.tcl,$(BUILD)/bsf_top/scan_clock.odb,$@,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/balance.log,FF)
+	@grep '^balance:' $(BUILD)/bsf_top/balance.log
+
+$(BUILD)/bsf_top/hold.stamp: FORCE | $(BUILD)/bsf_top/balance.odb
+	@$(stamp) $@ $(BUILD)/bsf_top/balance.odb flow/bsf_top/hold.tcl $(top_shift_inputs)
 
 $(BUILD)/bsf_top/hold.odb: $(BUILD)/bsf_top/hold.stamp
-	@echo "clk_scan distribution and shift mode hold of bsf_top"
-	@$(call run_layout,bsf_top,flow/bsf_top/hold.tcl,$(BUILD)/bsf_top/cts.odb,$@,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/hold.log)
+	@echo "shift mode hold of bsf_top"
+	@$(call run_layout,bsf_top,flow/bsf_top/hold.tcl,$(BUILD)/bsf_top/balance.odb,$@,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/hold.log)
 	@cat $(BUILD)/bsf_top/reports/hold_figures.txt
 
 $(BUILD)/bsf_top/route.stamp: FORCE | $(BUILD)/bsf_top/hold.odb
@@ -43,6 +62,27 @@ $(BUILD)/bsf_top/route.odb: $(BUILD)/bsf_top/route.stamp
 	@echo "routing of bsf_top"
 	@$(call run_layout,bsf_top,flow/bsf_top/route.tcl,$(BUILD)/bsf_top/hold.odb,$@,$(bsf_top_SDC),$(BUILD)/bsf_top/route.log)
 	@cat $(BUILD)/bsf_top/reports/route_figures.txt
+
+# ECO on the routed wires: hold cells that cost setup and that neither mode's hold
+# needs are taken out, the shift mode's last hold misses repaired, and the nets
+# touched routed again; the finish reads its result
+$(BUILD)/bsf_top/eco.stamp: FORCE | $(BUILD)/bsf_top/route.odb
+	@$(stamp) $@ $(BUILD)/bsf_top/route.odb $(bsf_top_SDC) $(addprefix flow/bsf_top/,eco_find.tcl eco.tcl eco_setup.tcl eco_lib.tcl) $(top_shift_inputs)
+
+$(BUILD)/bsf_top/eco.odb: $(BUILD)/bsf_top/eco.stamp
+	@echo "ECO of bsf_top on its routed wires"
+	@$(call run_layout,bsf_top,flow/bsf_top/eco_find.tcl,$(BUILD)/bsf_top/route.odb,$(BUILD)/bsf_top/eco_candidates.txt,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_find.log)
+	@$(call run_layout,bsf_top,flow/bsf_top/eco.tcl,$(BUILD)/bsf_top/route.odb,$(BUILD)/bsf_top/eco_hold.odb,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/eco.log)
+	@$(call run_layout,bsf_top,flow/bsf_top/eco_setup.tcl,$(BUILD)/bsf_top/eco_hold.odb,$@,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_setup.log)
+	@grep -h '^eco:' $(BUILD)/bsf_top/eco_find.log $(BUILD)/bsf_top/eco.log $(BUILD)/bsf_top/eco_setup.log
+
+$(BUILD)/bsf_top/finish.stamp: FORCE | $(BUILD)/bsf_top/eco.odb
+	@$(stamp) $@ $(call finish_inputs,bsf_top) $(BUILD)/bsf_top/eco.odb
+
+$(BUILD)/bsf_top/final.odb: $(BUILD)/bsf_top/finish.stamp
+	@echo "fill, netlist and parasitics of bsf_top"
+	@$(call run_layout,bsf_top,flow/lib/finish.tcl,$(BUILD)/bsf_top/eco.odb,$@,$(bsf_top_SDC),$(BUILD)/bsf_top/finish.log)
+	@cat $(BUILD)/bsf_top/reports/final_figures.txt
 
 # the lane's routed layout placed under the top's DEF, the SRAMs kept as empty cells
 $(BUILD)/bsf_top/final.gds: $(BUILD)/bsf_top/final.def flow/bsf_top/gds.py $(BUILD)/bsf_lane/final.gds
@@ -59,4 +99,4 @@ doc/images/bsf_top.png: $(BUILD)/bsf_top/final.def flow/bsf_top/image.tcl
 
 # the whole sign-off of the routed top, once the lane has its own
 top-signoff: $(BUILD)/bsf_top/final.gds $(BUILD)/bsf_top/synth.v
-	signoff run signoff/bsf_top.toml --out $(BUILD)/signoff/bsf_top_full
+	signoff run signoff/bsf_top.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_full

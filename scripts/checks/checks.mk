@@ -168,7 +168,7 @@ CHECKS_TOP_LEFS := $(CHECKS_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/
 define check_hold
 mkdir -p $(CHECKS_DIR)/hold && \
 python3 scripts/checks/hold_fix.py --name $(1) --def $(2)/final.def \
-  --stage func=$(2)/cts.def --stage shift=$(2)/hold.def --stage func=$(2)/route.def \
+  --stage func=$(2)/cts.def --stage shift=$(2)/hold.def --stage func=$(2)/route.def $(6) \
   $(foreach lef,$(3),--lef $(lef)) --limit $(4) --signoff $(5) --table $(CHECKS_DIR)/hold/$(1).rst \
   > $(CHECKS_DIR)/hold/$(1).txt; \
 status=$$?; tail -n 1 $(CHECKS_DIR)/hold/$(1).txt; test $$status -eq 0
@@ -181,8 +181,8 @@ check-hold-lane:
 	@$(call check_hold,bsf_lane,$(CHECKS_LANE),$(CHECKS_CELL_LEFS),8,$(CHECKS_SIGNOFF_LANE))
 
 check-hold-top:
-	@$(call checks_need,$(foreach stage,cts hold route final,$(CHECKS_TOP)/$(stage).def) $(CHECKS_LANE)/views/bsf_lane.lef)
-	@$(call check_hold,bsf_top,$(CHECKS_TOP),$(CHECKS_TOP_LEFS),10,$(CHECKS_SIGNOFF_TOP))
+	@$(call checks_need,$(foreach stage,cts hold route eco_hold final,$(CHECKS_TOP)/$(stage).def) $(CHECKS_LANE)/views/bsf_lane.lef)
+	@$(call check_hold,bsf_top,$(CHECKS_TOP),$(CHECKS_TOP_LEFS),10,$(CHECKS_SIGNOFF_TOP),--stage shift=$(CHECKS_TOP)/eco_hold.def)
 
 # two hold buffers among four gates must fail the share
 check-hold-bad:
