@@ -35,7 +35,7 @@ The simulator runs in four states from an unknown start, so an open scan input s
 Hold fix
 --------
 
-Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it: the clock tree stage and the routing stage repair the functional mode, the hold stage the shift mode. A cell that no stage's DEF holds is listed as unassigned.
+Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it: the clock tree stage and the routing stage repair the functional mode, the hold stage and, at the top, the ECO's second session (``eco_hold.def``) the shift mode. A cell that no stage's DEF holds is listed as unassigned.
 
 The hold slack of each mode and corner is sign-off's own figure (``hold_slack_MODE_CORNER_ns``), read from its ``report.json``. The check fails unless that report read the same final DEF, compared by content (SHA-256), so a run on a copy of the layout serves too. Together these give the hold table for the customer, written to ``build/checks/hold/LEVEL.rst``.
 

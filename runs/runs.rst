@@ -30,6 +30,16 @@ top-05      final           -58.9   -2238  +17.1    29        0      4,888.1    
 top-06      final           -73.6   -1303  +14.7    35        0      4,938.4     shift hold without delay cells, dropped (``top-05.rst``)
 top-07      final           -34.4   -706   +15.3    17        0      4,868.0     skew held to 40 ps (``top-05.rst``)
 top-08      final           -60.3   -1206  +12.3    17        0      4,959.9     shift hold kept at routing, the top handed on (``top-05.rst``)
+signoff-06  sign-off        +73.3   0      +13.6    --        0      3,240.2     the lane rebuilt, SIGNOFF PASS again (``signoff-lane-06.rst``)
+top-09      final           +0.6    0      +6.9     not kept  0      4,713.7     the frozen RTL; clk_scan buffered as data (``top-06.rst``)
+top-10      final           -5.8    --     +12.1    not kept  0      not kept    clk_scan and port buffers kept (``top-06.rst``)
+top-11      final           -10.1   --     +12.5    not kept  0      not kept    mux balance on global routes, dropped (``top-06.rst``)
+top-12      final           +7.7    --     +11.8    not kept  0      not kept    every port buffer kept (``top-06.rst``)
+top-13      final           -9.5    --     +10.0    not kept  0      not kept    clk_core leaves balanced (``top-06.rst``)
+top-14      final           -58.2   --     +5.2     not kept  0      4,669.7     clk_scan muxes balanced at FF (``top-06.rst``)
+so-top-01   sign-off        -48.4   --     -11.4    --        0      4,669.7     whole run of top-14 (``signoff-top-01.rst``)
+top-15      final           -23.1   --     +6.8     not kept  0      4,676.5     ECO of hold cells and shift hold (``top-06.rst``)
+top-16      final           -3.9    --     +7.0     not kept  0      4,676.9     ECO sizing, the top handed on (``top-06.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.

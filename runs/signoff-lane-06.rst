@@ -1,5 +1,5 @@
 signoff-lane-06: the lane rebuilt and signed off again
-=====================================================
+======================================================
 
 The lane was rebuilt from its sources on a new machine (``make lane-gds lane-views``, eight threads, about 4 minutes) and the whole sign-off was run on it (``make lane-signoff``, ``signoff run signoff/bsf_lane.toml -j 4``, 23 minutes while the top was being laid out). The layout has the same figures as that of ``signoff-lane-05``, and the verdict is again a pass:
 

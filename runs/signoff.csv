@@ -17,3 +17,21 @@ bsf_lane,setup_slack_ns,0.073294
 bsf_lane,synth_cells,18736
 bsf_lane,timed_endpoints,18156
 bsf_lane,wire_length_um,86655.2
+bsf_top,bench_idle_end_ns,3119.9
+bsf_top,bench_idle_start_ns,106.1
+bsf_top,bench_pixels_per_cycle,64
+bsf_top,bench_workload_end_ns,40919.2
+bsf_top,bench_workload_start_ns,38690.4
+bsf_top,cell_area_um2,4676.87
+bsf_top,core_area_um2,98760
+bsf_top,die_area_um2,100172
+bsf_top,excepted_endpoints,182
+bsf_top,exceptions,13
+bsf_top,hold_slack_ns,0.011871
+bsf_top,max_delays_ns,0.941
+bsf_top,period_ns,0.941
+bsf_top,power_mw,133.233
+bsf_top,setup_slack_ns,0.003959
+bsf_top,synth_cells,16366
+bsf_top,timed_endpoints,29953
+bsf_top,wire_length_um,580727
