@@ -183,11 +183,13 @@ The SRAM clock pins on ``clk_core`` are taken off before the trees are built and
 
 The divider is clocked from the output of the ``clk_core`` mux, ahead of the tree, and drives the ``clk_cfg`` root buffer through an inverter of its own, so that ``clk_cfg`` starts about where the root gates do. The tree builder carries ``clk_core`` through the divider and balances the ``clk_cfg`` registers with the ``clk_core`` ones, and a delay cell at the ``clk_cfg`` mux trims what is left to within half a cell. Because the divider changes a tree's latency before the registers that read ``cfg_phase``, its data loads and the next flip-flop of its scan chain hang behind a chain of buffers as long as that latency. ``clk_cfg_out`` leaves on a branch of its own, delayed to 50 ps after the mean of the ``clk_cfg`` registers, so that the AXI master sees the clock when the AXI slave does and the port changes after the registers' clock in the shift mode.
 
-In the shift mode ``clk_scan`` bypasses the divider and the transmit ports. Delay cells on the scan inputs of the ``clk_cfg`` mux bring the ``clk_cfg`` registers back to the ``clk_core`` ones, and those on each transmit mux bring the lane's ``clk_tx`` pin to its ``clk_core`` pin, as the lane's own shift mode has them.
+In the shift mode ``clk_scan`` bypasses the divider and the transmit ports. Delay cells on the scan inputs of the ``clk_cfg`` mux bring the ``clk_cfg`` registers back to the ``clk_core`` ones, and those on each transmit mux bring the lane's ``clk_tx`` pin to its ``clk_core`` pin, as the lane's own shift mode has them. They are placed in a stage of their own, on global routes and at FF, where the lanes keep the least hold (13.6 ps); on placement estimates the ``clk_scan`` wires to the far muxes read up to 130 ps slower than they routed, and the lanes' crossings missed hold once flat (runs ``top-10`` to ``top-14``). The routing stage keeps the ``clk_scan`` wires from repair, which the functional mode, holding ``clk_scan`` at 0, would buffer as data.
+
+The tree builder balances the gated branches only coarsely: the ingress and register leaves ended 60 to 100 ps ahead of the tile buffers', which it balances to the lanes. Every ``clk_core`` leaf that drives registers only and lies more than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf buffer (119 of 257 leaves on run ``top-13``), because the ingress inputs' budgets count from the block's mean register.
 
 The scan chains are stitched by place before the trees exist and again once they are built: between two lockup latches, leaf by leaf, each leaf's flip-flops in a short path. A scan connection between two leaves pays hold buffers for the skew and for the derates of both branches, and there are a quarter as many such hops after the second stitch. No synchronizer's first stage is left ahead of a lockup latch, and each leaf buffer of the scan enable is a BUFx4, because a BUFx2 drives its 24 scan enables at 330 ps of slew at SS.
 
-The routed top (run ``top-07``, whose trees run ``top-08`` keeps) has these arrivals, late edges with the 5% derates and extracted wires:
+The routed top of run ``top-07`` (whose trees run ``top-08`` keeps) had these arrivals, late edges with the 5% derates and extracted wires. The table has not been measured again since the leaves were balanced; the clock tree check gives the figures of run ``top-16`` (562 ps of insertion at the lanes' flip-flops and 121.0 ps of skew across the block at SS, without derates, early edges against late ones):
 
 ============================================  ==============  ==============
 clock, sinks                                  SS (ps)         FF (ps)
