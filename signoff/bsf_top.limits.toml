@@ -84,3 +84,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 100172.3
