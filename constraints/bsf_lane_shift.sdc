@@ -8,6 +8,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # shift mode: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# While SE is 1 a scan flop's next state is SI, but the kit's Liberty keeps an unconditional
+# hold check on D beside the ones for SE low, and the timer applies it whatever SE holds. D
+# captures nothing in this mode, so its hold is not timed (proof: scripts/checks/shift_capture.tcl).
+set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_flop_data
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off judges timing, layout, equivalence and the testbench on each level, but several targets of :doc:`spec` lie outside it: the scan chains as they shift, the share of hold-fix cells, idle power, the threshold mix, the clock trees against their own targets, timing across the hierarchy and the 40-cycle bound. Short scripts in ``scripts/checks/`` measure these on the final netlists and layouts of both levels, and ``scripts/checks/checks.mk`` runs them. Each prints one line that starts with the check's name, then ``PASS`` or ``FAIL`` and its figure. Outputs go to ``build/checks/``.
+Sign-off judges timing, layout, equivalence and the testbench on each level, but several targets of :doc:`spec` lie outside it: the scan chains as they shift, the share of hold-fix cells, idle power, the threshold mix, the clock trees against their own targets, timing across the hierarchy, the 40-cycle bound and the proof of the shift mode's hold false path. Short scripts in ``scripts/checks/`` measure these on the final netlists and layouts of both levels, and ``scripts/checks/checks.mk`` runs them. Each prints one line that starts with the check's name, then ``PASS`` or ``FAIL`` and its figure. Outputs go to ``build/checks/``.
 
 The checks read what the flow has built and never rebuild it. A missing netlist, layout, parasitics file or sign-off report fails the check, as does a simulation that does not finish or a line that a script cannot parse.
 
@@ -18,9 +18,12 @@ SLVT share          at most 25% of cells                                ``check-
                                                                         ``check-slvt-top``
 clock trees         insertion and skew of each clock                    ``check-clocks-lane``,          final netlists and parasitics
                                                                         ``check-clocks-top``
-flat timing         setup and hold across the hierarchy, every mode     ``check-flat-top``              both final netlists and all
-                    and corner                                                                          parasitics
+flat timing         setup and hold across the hierarchy, every mode     ``check-flat-top``              both final netlists, all
+                    and corner                                                                          parasitics, the lane's timing
+                                                                                                        views
 latency bound       40 core cycles from tile buffer read to FIFO write  ``check-latency``               RTL and testbench
+shift capture       no scan flop captures D in the shift mode, where    ``check-capture-lane``,         final netlists, shift
+                    its hold is not timed                               ``check-capture-top``           constraints, Liberty
 ==================  ==================================================  ==============================  ================================
 
 ``make checks-lane`` and ``make checks-top`` run all checks of a level, and ``make checks-bad`` runs each check once on its bad input. Chain lengths and balance, utilization, channel widths, pin sides and routing layers are held by the floorplan check (``scripts/check_floorplan.py``) and are not measured again here.
@@ -71,12 +74,31 @@ Skew of ``clk_core`` is taken over every flip-flop of the block, the top's own a
 Flat timing
 -----------
 
-Sign-off times the top with the lane's timing views, so paths that cross into a lane are timed only as far as the view goes. The flat session reads the top's and the lane's final netlists, links ``bsf_top``, reads the top's parasitics and each lane's under its instance (``read_spef -path u_lane<i>``), and times setup and hold in both modes at SS, TT and FF, one session for each mode and corner. Every loaded net must have parasitics. Clock gating checks that the timer infers on the clock muxes are listed apart and not judged here, because sign-off judges gating checks itself. The top's functional constraints leave the crossings inside a lane (the FIFO words and Gray pointers, the synchronizer inputs and the scan paths through lockup latches) to the lane's own constraints, which the flat design does not read. ``flat_lane_exceptions.sdc`` sets the same bounds on each lane instance with the top's clocks (``clk_tx<i>`` for lane i), and must follow the exceptions of ``bsf_lane_func.sdc`` whenever they change. Without it the FIFO words of a lane are timed as one-cycle paths from ``clk_core`` to ``clk_tx<i>`` and miss setup by about 1 ns. The lane's own timing is sign-off's, so ``check-flat-lane`` serves only to try the sessions on one level.
+Sign-off times the top with the lane's timing views, so paths that cross into a lane are timed only as far as the view goes. The flat session reads the top's and the lane's final netlists, links ``bsf_top``, reads the top's parasitics and each lane's under its instance (``read_spef -path u_lane<i>``), and times setup and hold in both modes at SS, TT and FF, one session for each mode and corner. Every loaded net must have parasitics. Clock gating checks that the timer infers on the clock muxes are listed apart and not judged here, because sign-off judges gating checks itself. The top's constraints leave the crossings inside a lane (the FIFO words and Gray pointers, the synchronizer inputs and the scan paths through lockup latches) and the lane's shift-mode rule on its scan flops to the lane's own constraints. Without them the FIFO words of a lane are timed as one-cycle paths from ``clk_core`` to ``clk_tx<i>`` and miss setup by about 1 ns. ``lane_exceptions.py`` therefore writes the exceptions of ``bsf_lane_func.sdc`` and ``bsf_lane_shift.sdc`` for every lane instance into the check's build folder at each run, and the flat session of each mode reads them after the top's constraints. Each lane clock is replaced by the top clock that reaches its pin (``clk_core``, ``clk_tx<i>`` for lane i, and ``clk_scan`` in the shift mode), and the queries run with the lane instance as the current instance. The generator sorts every line of the lane's constraints by the rules below and stops with the line's number on any other.
+
+=============================================  ==========================================================
+lane constraint                                in the flat design
+=============================================  ==========================================================
+``create_clock`` on the lane's ports           replaced by the top's clock, which must reach the pin
+``set_case_analysis`` on the lane's ports      the value that the top drives must reach every load of the
+                                               port inside the lane
+exceptions on inner cells, pins and clocks     set on each instance, ``all_registers`` cut to the instance
+exceptions that name only the lane's ports     left to the top's own bounds on its ports
+port delays, drivers, loads, derates, limits,  replaced by the top's own constraints and its real paths
+clock uncertainty, the sign-off helper
+=============================================  ==========================================================
+
+Before the flat sessions, one session of the top with the lane as its timing views, as sign-off reads it, resolves the top's port references for each mode and corner (``reference.tcl``). The flat sessions take these pins in place of ``at_mean_arrival``, as :doc:`constraints`, Port budgets of the top, requires, and each session's line names the reference it used. The lane's own timing is sign-off's, so ``check-flat-lane`` serves only to try the sessions on one level.
 
 Latency bound
 -------------
 
 The bound is held by assertions of the RTL. In ``bsf_lane``, ``latency_budget`` checks that the top's and the lane's latencies add up to at most ``LATENCY_LIMIT`` (40), and ``lane_latency`` that the last word of a block is written to the FIFO exactly ``LANE_LATENCY`` cycles after the block starts. In ``bsf_tile_buffer``, ``read_to_macro``, ``no_early_macro``, ``macro_to_column`` and ``no_early_column`` check that a column leaves the top exactly two cycles after its read, one register stage at a time. The check makes sure that these assertions and the limit of 40 stand in the RTL and that the workload run passes without any failed assertion. It then applies ``lane_extra_stage.patch`` and ``top_extra_stage.patch`` to copies of the RTL, each of which adds one register stage, and requires ``lane_latency`` and ``macro_to_column`` respectively to fail in the workload run. Both copies still pass the testbench's own comparison, so the assertions alone catch the longer pipeline.
+
+Shift capture
+-------------
+
+In the shift mode the constraints of both levels cut the hold check to the D pin of every scan flop (see :doc:`constraints`, Crossings and exceptions). ``shift_capture.tcl`` records the pins of every hold false path as the shift constraints are read, so it covers exactly what the exception was given. For each pin it reads the ``next_state`` function of the flop's master from the Liberty file that the session loaded and evaluates it over every value of the other inputs and the state, with ``SE`` at 1, for both values of D. It then takes the value that the mode's case analysis leaves on the instance's own ``SE`` pin, which must be 1. A pin fails on either count. An unparsed function, a hold false path with anything but pins after ``-to``, and a rule that matches no pin fail the check too. The lane is checked alone with ``bsf_lane_shift.sdc``. The top is checked flat with ``bsf_top_shift.sdc`` and the lane's rule on each instance, as the flat timing reads them, so that every flop of the block is covered.
 
 Bad inputs
 ----------
@@ -96,4 +118,8 @@ check-clocks-bad    ``clock_late.sdc``                  ``clk_core`` reaches the
 check-flat-bad      ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
 check-latency-bad   ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
                                                         missing and nothing fires on the longer lane
+check-capture-bad   ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
+                                                        cell, so exactly that flop's D pin is unproven
+check-exceptions-   ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
+bad                                                     generator of the lane's exceptions has no rule for
 ==================  ==================================  ===================================================================

@@ -51,6 +51,8 @@ Port budgets of the top
 
 The top's budgets are those of :doc:`interface`, Port timing, each used as both the minimum and the maximum delay. The ingress budgets count from the mean ``clk_core`` arrival at the registers, through ``at_mean_arrival`` of the sign-off helper, which gives the plain clock before the tree is built and a reference pin after it. The AXI budgets count from ``clk_cfg_out`` at its pin and the link budgets from each ``clk_tx<i>`` at its pin. Outside the shift mode the scan ports keep a delay against the mean ``clk_core`` arrival at 40% of its period (376.4 ps), with a minimum of 0, because every scan chain starts and ends on a ``clk_core`` flip-flop. At the top their paths are not timed in that mode, because ``scan_en`` leaves every scan input unused and nothing reads the chain outputs. The chains of the east lanes run about 380 um to the west edge, which one core period cannot cover, and the shift mode times those paths at its own period.
 
+Once the tree is built, the reference is one register clock pin, the one nearest the clock's mean arrival at the registers of the session at every corner loaded. In a session of the top the lanes are timing views, so the pin is one of the top's own registers, and it can differ from corner to corner. Any timing of the top counts its port budgets from the pin that the top's constraints resolve in such a session of the same layout, mode and corner. A flat session, with the lanes as netlists, must therefore take that pin instead of resolving its own, which would be a lane flip-flop.
+
 Port budgets of the lane
 ------------------------
 
@@ -102,7 +104,12 @@ scan lockup latch outputs                 lane   941 ps     scan paths between `
                                                             unused while ``scan_en`` is 0
 ``scan_in*``, ``scan_out*``               top    false      no data passes while ``scan_en`` is 0, and the
                                                  (func)     shift mode times these paths
+D pins of the scan flops                  both   false      ``SE`` is 1, so no scan flop captures D
+                                                 (shift,
+                                                 hold)
 ========================================  =====  =========  =================================================
+
+In the shift mode ``scan_en`` holds ``SE`` at 1, so every scan flop takes ``SI`` and its D input captures nothing. The kit's scan flops (``SDFH*``) keep an unconditional hold check on D beside the checks for ``SE`` low, and the timer applies it whatever ``SE`` holds. The shift constraints of both levels therefore cut the hold check to the D pin of every scan flop and keep its setup check. The cut is sound only while every such flop ignores D with ``SE`` at 1 and sees ``SE`` at 1, which the shift capture check of :doc:`checks` proves on the final netlists.
 
 The first stages are the flip-flops named ``stage1`` of the synchronizer wrapper ``bsf_sync``, sorted by the clock that reaches them. The lockup latches exist only after the scan chains are stitched, and the bound is set only where they are found. Each constraint file stops with an error when a query that an exception needs finds nothing, so that a renamed register cannot turn a bound into one that covers every path.
 

@@ -11,10 +11,12 @@ CHECKS_LANE_PORTS := 0,8,16,24,32,40,48,56
 .PHONY: checks checks-lane checks-top checks-bad check-scan-lane check-scan-top check-scan-bad
 
 # every check runs, and the last line counts those that failed
-CHECKS_LANE_TARGETS := check-scan-lane check-hold-lane check-power-lane check-slvt-lane check-clocks-lane check-latency
-CHECKS_TOP_TARGETS := check-scan-top check-hold-top check-power-top check-slvt-top check-clocks-top check-flat-top
+CHECKS_LANE_TARGETS := check-scan-lane check-hold-lane check-power-lane check-slvt-lane check-clocks-lane check-latency \
+  check-capture-lane
+CHECKS_TOP_TARGETS := check-scan-top check-hold-top check-power-top check-slvt-top check-clocks-top check-flat-top \
+  check-capture-top
 CHECKS_BAD_TARGETS := check-scan-bad check-hold-bad check-power-bad check-slvt-bad check-clocks-bad check-flat-bad \
-  check-latency-bad
+  check-latency-bad check-capture-bad check-exceptions-bad
 
 define checks_all
 failed=0; \
@@ -77,27 +79,52 @@ check-scan-bad: $(CHECKS_CELLS)
 	@echo "the scan check fails the lane whose chain 3 is cut short"
 
 # timing sessions on the finished levels, one a mode and corner: $(1) name, $(2) top, $(3) top netlist,
-# $(4) other netlists, $(5) parasitics, $(6) macro views, $(7) func and shift constraints, $(8) folder
+# $(4) other netlists, $(5) parasitics, $(6) macro views, $(7) func and shift constraints, $(8) folder,
+# $(9) port references of each mode and corner, if any
 define timing_sessions
 mkdir -p $(8) && rm -f $(8)/*.txt && \
 for mode_sdc in $(7); do \
   mode=$${mode_sdc%%=*}; sdc=$${mode_sdc#*=}; \
   for corner in SS TT FF; do \
-    CHECK_TOP=$(2) CHECK_NETLISTS="$(4)" CHECK_SPEFS="$(5)" CHECK_LIBS="$(6)" \
+    CHECK_TOP=$(2) CHECK_NETLISTS="$(4)" CHECK_SPEFS="$(5)" CHECK_LIBS="$(6)" CHECK_MODE=$$mode CHECK_REFERENCES=$(9) \
       $(call run_layout_corner,$(1),scripts/checks/timing.tcl,$(3),$(8)/$${mode}_$$corner.txt,$$sdc,$(8)/$${mode}_$$corner.log,$$corner); \
   done; \
 done
 endef
 
 CHECKS_SRAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib)
-# the top's functional constraints leave the crossings inside each lane to the lane's own, which the flat
-# design needs as well
-CHECKS_FLAT_FUNC_SDC := $(bsf_top_SDC),scripts/checks/flat_lane_exceptions.sdc
+CHECKS_LANE_VIEWS := $(foreach corner,SS TT FF,$(CHECKS_LANE)/views/bsf_lane_$(corner).lib)
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP)/final_CORNER.spef
 CHECKS_TOP_SPEFS := $(CHECKS_TOP_SPEF) $(foreach lane,$(CHECKS_LANES),u_lane$(lane)=$(CHECKS_LANE)/final_CORNER.spef)
 
+# the lane's own exceptions on every lane instance of the flat design, written from the lane's constraints:
+# $(1) lane constraints, $(2) lane clock=top clock, $(3) file
+define lane_exceptions
+python3 scripts/checks/lane_exceptions.py --sdc $(1) --instance 'u_lane{lane}' --lanes $(CHECKS_LANES) \
+  $(foreach clock,$(2),--clock '$(clock)') --out $(3)
+endef
+
+CHECKS_FLAT_DIR := $(CHECKS_DIR)/timing/bsf_top
+CHECKS_FLAT_FUNC_SDC := $(bsf_top_SDC),$(CHECKS_FLAT_DIR)/lane_func.sdc
+CHECKS_FLAT_SHIFT_SDC := $(bsf_top_SDC_SHIFT),$(CHECKS_FLAT_DIR)/lane_shift.sdc
+CHECKS_REFERENCES := $(CHECKS_DIR)/timing/references
+
+# the register each port budget of the top counts from, as the top's constraints resolve it in the top's own
+# session with the lane as its timing views, one a mode and corner
+define reference_sessions
+mkdir -p $(CHECKS_REFERENCES) && rm -f $(CHECKS_REFERENCES)/*.txt && \
+for mode_sdc in func=$(bsf_top_SDC) shift=$(bsf_top_SDC_SHIFT); do \
+  mode=$${mode_sdc%%=*}; sdc=$${mode_sdc#*=}; \
+  for corner in SS TT FF; do \
+    CHECK_TOP=bsf_top CHECK_NETLISTS= CHECK_SPEFS="$(CHECKS_TOP_SPEF)" \
+      CHECK_LIBS="$(CHECKS_SRAM_LIBS) $(CHECKS_LANE)/views/bsf_lane_CORNER.lib" \
+      $(call run_layout_corner,bsf_top,scripts/checks/reference.tcl,$(CHECKS_TOP_NETLIST),$(CHECKS_REFERENCES)/$${mode}_$$corner.txt,$$sdc,$(CHECKS_REFERENCES)/$${mode}_$$corner.log,$$corner); \
+  done; \
+done
+endef
+
 .PHONY: check-timing-lane check-timing-top check-flat-lane check-flat-top check-flat-bad \
-  check-clocks-lane check-clocks-top check-clocks-bad
+  check-clocks-lane check-clocks-top check-clocks-bad check-exceptions-bad
 
 check-timing-lane:
 	@$(call checks_need,$(CHECKS_LANE)/final.v $(foreach corner,SS TT FF,$(CHECKS_LANE)/final_$(corner).spef))
@@ -106,17 +133,21 @@ check-timing-lane:
 
 # the whole block flat: both netlists, each lane's parasitics under its instance
 check-timing-top:
-	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v \
+	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v $(CHECKS_LANE_VIEWS) \
 	  $(foreach corner,SS TT FF,$(CHECKS_LANE)/final_$(corner).spef $(subst CORNER,$(corner),$(CHECKS_TOP_SPEF))))
+	@mkdir -p $(CHECKS_FLAT_DIR)
+	@$(call lane_exceptions,$(bsf_lane_SDC),clk_core=clk_core clk_tx=clk_tx{lane},$(CHECKS_FLAT_DIR)/lane_func.sdc)
+	@$(call lane_exceptions,$(bsf_lane_SDC_SHIFT),clk_scan=clk_scan,$(CHECKS_FLAT_DIR)/lane_shift.sdc)
+	@$(call reference_sessions)
 	@$(call timing_sessions,bsf_top,bsf_top,$(CHECKS_TOP_NETLIST),$(CHECKS_LANE)/final.v,$(CHECKS_TOP_SPEFS),$(CHECKS_SRAM_LIBS),\
-	  func=$(CHECKS_FLAT_FUNC_SDC) shift=$(bsf_top_SDC_SHIFT),$(CHECKS_DIR)/timing/bsf_top)
+	  func=$(CHECKS_FLAT_FUNC_SDC) shift=$(CHECKS_FLAT_SHIFT_SDC),$(CHECKS_FLAT_DIR),$(CHECKS_REFERENCES)/MODE_CORNER.txt)
 
 check-flat-lane: check-timing-lane
 	@python3 scripts/checks/timing_judge.py flat --dir $(CHECKS_DIR)/timing/bsf_lane --name bsf_lane \
 	  > $(CHECKS_DIR)/timing/bsf_lane/flat.txt; status=$$?; tail -n 1 $(CHECKS_DIR)/timing/bsf_lane/flat.txt; exit $$status
 
 check-flat-top: check-timing-top
-	@python3 scripts/checks/timing_judge.py flat --dir $(CHECKS_DIR)/timing/bsf_top --name bsf_top \
+	@python3 scripts/checks/timing_judge.py flat --dir $(CHECKS_DIR)/timing/bsf_top --name bsf_top --references \
 	  > $(CHECKS_DIR)/timing/bsf_top/flat.txt; status=$$?; tail -n 1 $(CHECKS_DIR)/timing/bsf_top/flat.txt; exit $$status
 
 check-clocks-lane: check-timing-lane
@@ -142,6 +173,20 @@ check-flat-bad:
 	@grep -q 'FAIL.*setup -' $(CHECKS_DIR)/bad/flat/flat.txt || { echo "flat timing missed the setup fault"; exit 1; }
 	@echo "flat timing fails the lane that misses setup"
 
+# the lane's exceptions must not reach the flat design without the clock groups that the generator has no rule for
+check-exceptions-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/exceptions
+	@cat $(bsf_lane_SDC) $(CHECKS_BAD_CASES)/lane_clock_groups.sdc > $(CHECKS_DIR)/bad/exceptions/func.sdc
+	@rm -f $(CHECKS_DIR)/bad/exceptions/lane_func.sdc
+	@if $(call lane_exceptions,$(CHECKS_DIR)/bad/exceptions/func.sdc,clk_core=clk_core clk_tx=clk_tx{lane},\
+	    $(CHECKS_DIR)/bad/exceptions/lane_func.sdc) 2> $(CHECKS_DIR)/bad/exceptions/lane_func.log; then \
+	  echo "the lane's exceptions were written without their clock groups"; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/bad/exceptions/lane_func.log
+	@grep -q 'no rule translates: set_clock_groups' $(CHECKS_DIR)/bad/exceptions/lane_func.log && \
+	  test ! -e $(CHECKS_DIR)/bad/exceptions/lane_func.sdc || { echo "the generator missed the clock groups"; exit 1; }
+	@echo "the lane's exceptions are refused with a constraint that has no rule"
+
 # a clk_core that reaches the lane 500 ps late must fail the insertion target
 check-clocks-bad:
 	@$(call checks_need,$(CHECKS_LANE)/final.v $(foreach corner,SS TT FF,$(CHECKS_LANE)/final_$(corner).spef))
@@ -156,6 +201,47 @@ check-clocks-bad:
 	@tail -n 1 $(CHECKS_DIR)/bad/clocks/clocks.txt
 	@grep -q 'FAIL.*clk_core insertion' $(CHECKS_DIR)/bad/clocks/clocks.txt || { echo "the clock check missed the late clk_core"; exit 1; }
 	@echo "the clock check fails the late clk_core"
+
+# the hold false path to the scan flops' D pins in the shift mode: $(1) name, $(2) top, $(3) netlist,
+# $(4) other netlists, $(5) macro views, $(6) shift constraints
+define check_capture
+mkdir -p $(CHECKS_DIR)/capture && rm -f $(CHECKS_DIR)/capture/$(1).txt && \
+CHECK_TOP=$(2) CHECK_NETLISTS="$(4)" CHECK_SPEFS= CHECK_LIBS="$(5)" CHECK_NAME=$(1) FLOW_CORNER=SS \
+  $(call try_layout,$(2),scripts/checks/shift_capture.tcl,$(3),$(CHECKS_DIR)/capture/$(1).txt,$(6),$(CHECKS_DIR)/capture/$(1).log); \
+status=$$?; \
+if test -f $(CHECKS_DIR)/capture/$(1).txt; then tail -n 1 $(CHECKS_DIR)/capture/$(1).txt; else tail -n 5 $(CHECKS_DIR)/capture/$(1).log; fi; \
+test $$status -eq 0
+endef
+
+.PHONY: check-capture-lane check-capture-top check-capture-bad
+
+check-capture-lane:
+	@$(call checks_need,$(CHECKS_LANE)/final.v)
+	@$(call check_capture,bsf_lane,bsf_lane,$(CHECKS_LANE)/final.v,,,$(bsf_lane_SDC_SHIFT))
+
+# flat, with the lane's own rule on each instance as the flat shift sessions apply it
+CHECKS_CAPTURE_TOP_SDC := $(bsf_top_SDC_SHIFT),$(CHECKS_DIR)/capture/lane_shift.sdc
+
+check-capture-top:
+	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v)
+	@mkdir -p $(CHECKS_DIR)/capture
+	@$(call lane_exceptions,$(bsf_lane_SDC_SHIFT),clk_scan=clk_scan,$(CHECKS_DIR)/capture/lane_shift.sdc)
+	@$(call check_capture,bsf_top,bsf_top,$(CHECKS_TOP_NETLIST),$(CHECKS_LANE)/final.v,$(CHECKS_SRAM_LIBS),$(CHECKS_CAPTURE_TOP_SDC))
+
+# a lane whose first scan flop by name takes SE from a tie-low cell must fail at that flop alone
+check-capture-bad:
+	@$(call checks_need,$(CHECKS_LANE)/final.odb)
+	@mkdir -p $(CHECKS_DIR)/bad/capture
+	@FLOW_EDIT=$(CHECKS_BAD_CASES)/scan_enable_low.tcl \
+	  $(call run_layout,bsf_lane,flow/lib/edit.tcl,$(CHECKS_LANE)/final.odb,$(CHECKS_DIR)/bad/capture/final.odb,$(bsf_lane_SDC),$(CHECKS_DIR)/bad/capture/edit.log)
+	@if $(call check_capture,bsf_lane_bad,bsf_lane,$(CHECKS_DIR)/bad/capture/final.v,,,$(bsf_lane_SDC_SHIFT)); then \
+	  echo "the shift capture proof passed a flop whose SE is held low"; exit 1; \
+	fi
+	@flop=$$(sed -n 's/^scan enable of \(.*\) tied low$$/\1/p' $(CHECKS_DIR)/bad/capture/edit.log); \
+	grep -qF "unproven $$flop/D (" $(CHECKS_DIR)/capture/bsf_lane_bad.txt && \
+	grep -q 'FAIL, 1 of [0-9]* pins unproven$$' $(CHECKS_DIR)/capture/bsf_lane_bad.txt || \
+	  { echo "the shift capture proof missed the flop whose SE is held low"; exit 1; }
+	@echo "the shift capture proof fails the flop whose SE is held low"
 
 # hold-fix share and the hold table; the slack is sign-off's own, read from its report of the same layout
 CHECKS_SIGNOFF_LANE ?= $(BUILD)/signoff/bsf_lane_full/report.json

@@ -26,10 +26,50 @@ foreach item $::env(CHECK_SPEFS) {
   }
 }
 
+# port budgets of the top count from the register that its own session resolved
+if {[info exists ::env(CHECK_REFERENCES)] && $::env(CHECK_REFERENCES) ne ""} {
+  set ::check_references {}
+  set ::check_references_used {}
+  set file [open [string map [list MODE $::env(CHECK_MODE) CORNER $corner] $::env(CHECK_REFERENCES)]]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set ::check_references {*}$line
+    } elseif {[string trim $line] ne ""} {
+      error "references: unparsed line: $line"
+    }
+  }
+  close $file
+
+  # the constraints source the sign-off helper, which defines at_mean_arrival afresh, so it is replaced after
+  # every source; in the flat block its own choice would be a lane flop
+  proc use_references {args} {
+    proc ::at_mean_arrival {clock} {
+      if {![dict exists $::check_references $clock]} {
+        error "references: $clock has no reference from the top's own session"
+      }
+      set name [dict get $::check_references $clock]
+      set pin [get_pins $name]
+      if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+        error "references: $name is not one pin of the flat design"
+      }
+      dict set ::check_references_used $clock $name
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  trace add execution source leave use_references
+}
+
 # the mode's constraints, then any that the flat design adds
 set ::clock_tree_built 1
 foreach sdc [split $::env(FLOW_SDC) ,] {
   read_sdc $sdc
+}
+if {[info exists ::check_references]} {
+  foreach clock [dict keys $::check_references] {
+    if {![dict exists $::check_references_used $clock]} {
+      error "references: the constraints never asked for the reference of $clock"
+    }
+  }
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {

@@ -24,6 +24,11 @@ foreach line [split $annotation \n] {
   }
 }
 puts $out "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
+if {[info exists ::check_references_used]} {
+  dict for {clock pin} $::check_references_used {
+    puts $out "reference $clock $pin"
+  }
+}
 
 # slack, setup and hold, with the clock gating checks that the timer infers on
 # clock muxes kept apart, as sign-off keeps them

@@ -15,13 +15,15 @@ CLOCK_TARGETS = (
 
 
 def read_session(path):
-    figures = {"clocks": {}, "pins": {}}
+    figures = {"clocks": {}, "pins": {}, "references": {}}
     for line in open(path):
         fields = line.split()
         if not fields:
             continue
         if fields[0] == "clock_makers":
             figures["clock_makers"] = fields[2:]
+        elif fields[0] == "reference" and len(fields) == 3:
+            figures["references"][fields[1]] = fields[2]
         elif fields[0] == "unannotated":
             figures["unannotated"] = (int(fields[1]), fields[2:])
         elif fields[0] in ("setup", "hold", "gating_setup", "gating_hold") and len(fields) == 4:
@@ -61,7 +63,10 @@ def judge_flat(args):
                   for key in ("gating_setup", "gating_hold") if key in figures and figures[key][2]]
         print(f"{mode:6s} {corner}  setup {setup[0]:+8.1f} ps  tns {setup[1]:9.1f}  failing {setup[2]:5d}"
               f"   hold {hold[0]:+8.1f} ps  tns {hold[1]:9.1f}  failing {hold[2]:5d}   unannotated {count}"
-              + (f"   ({'; '.join(gating)}, judged by sign-off)" if gating else ""))
+              + (f"   ({'; '.join(gating)}, judged by sign-off)" if gating else "")
+              + "".join(f"   reference {clock} {pin}" for clock, pin in sorted(figures["references"].items())))
+        if args.references and not figures["references"]:
+            failures.append(f"no port reference from the top's own session in {mode} at {corner}")
         for key, value in (("setup", setup[0]), ("hold", hold[0])):
             if key not in worst or value < worst[key][0]:
                 worst[key] = (value, mode, corner)
@@ -141,6 +146,7 @@ def main():
     flat.add_argument("--dir", required=True)
     flat.add_argument("--name", required=True)
     flat.add_argument("--modes", nargs="+", default=["func", "shift"])
+    flat.add_argument("--references", action="store_true", help="every session must name its port reference")
     clocks = commands.add_parser("clocks")
     clocks.add_argument("--dir", required=True)
     clocks.add_argument("--name", required=True)
