@@ -1,5 +1,6 @@
 set db [ord::get_db]
 set db_block [ord::get_db_block]
+source flow/bsf_top/gates.tcl
 set dbu [$db_block getDbUnitsPerMicron]
 set roots_group [$db_block findGroup clock_roots]
 
@@ -101,6 +102,32 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 40
 
+# The mux takes clk_core on two inputs, and the tree builder gave each a leaf
+# buffer of its own. Early and late edges then take different buffers into the
+# mux, which adds their difference to the skew, so both inputs go onto one leaf.
+set core_inputs {}
+foreach iterm [$core_mux getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend core_inputs $iterm
+  }
+}
+if {[llength $core_inputs] != 2} {
+  error "clock: [llength $core_inputs] clock inputs on [$core_mux getName], 2 expected"
+}
+lassign $core_inputs kept_input moved_input
+set moved_net [$moved_input getNet]
+if {$moved_net ne [$kept_input getNet]} {
+  $moved_input disconnect
+  $moved_input connect [$kept_input getNet]
+  if {![llength [$moved_net getITerms]] || [llength [$moved_net getITerms]] == 1} {
+    set spare [[$moved_net getFirstOutput] getInst]
+    odb::dbInst_destroy $spare
+    odb::dbNet_destroy $moved_net
+  }
+  puts "clock: both clk_core inputs of [$core_mux getName] on [[$kept_input getNet] getName]"
+}
+
 # The divider is moved to the root of clk_core once the tree is built, so that
 # clk_cfg starts about where the root gates do and can be balanced to clk_core.
 set core_root_net [[$core_mux findITerm Y] getNet]
@@ -131,47 +158,6 @@ proc mean_register_arrival {clock} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# SRAM clock pins onto the tree
-# Each pin is hung below the branch that its net drove before, on the tree net
-# whose driver is nearest in time to 60 ps ahead of that branch's registers,
-# allowing for the pin's own buffer and wire.
-proc branch_nets {net} {
-  set nets [list $net]
-  set flops {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master]} {
-        lappend flops [get_pins [$inst getName]/CLK]
-      }
-    }
-  }
-  return [list $nets $flops]
-}
-
-proc driver_arrival {net} {
-  set driver [$net getFirstOutput]
-  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-}
-
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc branch_mean {flops} {
-  set sum 0.0
-  foreach pin $flops {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $flops]}]
-}
-
 # The pin's buffer and wire take a time that grows with the distance from the
 # tree net's driver. A first pass takes 25 ps and 0.3 ps a micron, and later
 # passes fit both to what the pins measured. Drivers up to 120 um away count,
@@ -198,6 +184,10 @@ proc nearest_net {nets aim x y base slope reach} {
   return $best
 }
 
+# SRAM clock pins onto the tree
+# Each pin is hung below the branch that its net drove before, on the tree net
+# whose driver is nearest in time to 60 ps ahead of that branch's registers,
+# allowing for the pin's own buffer and wire.
 set sram_lead 60.0
 set sram_reach 120.0
 set base 25.0
@@ -271,6 +261,13 @@ foreach entry $hung {
 set leads [lsort -real $leads]
 puts [format "clock: %d SRAM clock pins ahead of their registers by %.1f to %.1f ps, buffer and wire %.1f ps + %.2f ps/um" \
   [llength $hung] [lindex $leads 0] [lindex $leads end] $base $slope]
+
+# Gate balance
+# The tree builder hangs each root gate at a depth of the root tree from its
+# own estimate of the gate's subtree. The gates are balanced here on the
+# placement's estimates and again on the global routes.
+balance_gates $core_root_net 10.0 20.0
+estimate_parasitics -placement
 
 # Leaf balance
 # The tree builder balances the gated branches only coarsely: the leaves of the
@@ -366,8 +363,12 @@ foreach entry $corrected {
 detailed_placement
 estimate_parasitics -placement
 set means [lsort -real [lmap entry $lagging {branch_mean [lindex $entry 1]}]]
-puts [format "clock: %d of %d leaves behind %d delay cells, now at %.1f to %.1f ps against the tile buffers' %.1f ps" \
-  [llength $lagging] [dict size $leaves] $balance_cells [lindex $means 0] [lindex $means end] $leaf_target]
+if {[llength $means]} {
+  puts [format "clock: %d of %d leaves behind %d delay cells, now at %.1f to %.1f ps against the tile buffers' %.1f ps" \
+    [llength $lagging] [dict size $leaves] $balance_cells [lindex $means 0] [lindex $means end] $leaf_target]
+} else {
+  puts [format "clock: none of %d leaves more than 10 ps ahead of the tile buffers' %.1f ps" [dict size $leaves] $leaf_target]
+}
 
 # Divider data
 # Clocked from the root, the divider changes a few hundred picoseconds before

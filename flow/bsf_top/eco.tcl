@@ -1,4 +1,4 @@
-# ECO, second session: the shift mode on the routed wires, and the routing
+# ECO, third session: the shift mode on the routed wires, and the routing
 # Each hold cell that the first session listed is taken out where the shift
 # mode's hold at every end behind it keeps the margin, and put back otherwise.
 # Hold misses of the shift mode are then repaired, and the nets whose pins
@@ -11,7 +11,7 @@ source flow/lib/report.tcl
 source flow/bsf_top/hold_cells.tcl
 set_propagated_clock [all_clocks]
 foreach scene $corners {
-  read_spef -corner $scene $build_dir/route.spef
+  read_spef -corner $scene $build_dir/eco_clock.spef
 }
 set db_block [ord::get_db_block]
 set report_dir $build_dir/reports

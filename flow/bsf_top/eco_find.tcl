@@ -1,4 +1,4 @@
-# ECO, first session: the functional mode on the routed wires
+# ECO, second session: the functional mode on the routed wires
 # Setup misses that remain at routing end on paths that carry shift mode hold
 # cells (the ingress inputs), because the hold stage pads them on placement
 # estimates and routing then adds its own buffers. This session lists the hold
@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 source flow/lib/stage.tcl
 set_propagated_clock [all_clocks]
 foreach scene $corners {
-  read_spef -corner $scene $build_dir/route.spef
+  read_spef -corner $scene $build_dir/eco_clock.spef
 }
 
 set candidates {}

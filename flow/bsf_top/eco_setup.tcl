@@ -1,4 +1,4 @@
-# ECO, third session: the functional mode on the wires of the second
+# ECO, fourth session: the functional mode on the wires of the second
 # The setup misses left once the hold cells are out are mended by sizing and
 # buffering, with no other moves; hold cells and port buffers are kept
 # from it. The nets touched are routed again.

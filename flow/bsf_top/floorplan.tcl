@@ -146,6 +146,36 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
+# Pin strips
+# The SRAMs' and register files' pins are 24 nm squares on M4 along one edge,
+# 24 nm short of the ends of 96 nm M4 supply stripes. A via from M5 onto such a
+# pin brings an M4 enclosure wider than the pin, which reaches the stripe, so M5
+# is blocked over the first 0.1 um of each macro and every pin is reached along
+# its M4 track from outside.
+set pin_strip [expr {round(0.1 * $dbu)}]
+set m5 [[$db getTech] findLayer M5]
+set strips 0
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeregfile_128x64}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    odb::dbObstruction_create $db_block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $pin_strip}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $db_block $m5 [expr {[$box xMax] - $pin_strip}] [$box yMin] [$box xMax] [$box yMax]
+  }
+  incr strips
+}
+puts "floorplan: M5 kept off the pin edge of $strips macros"
+
 # keep-outs around every macro, kept in the database as halos
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$db_block getInsts] {

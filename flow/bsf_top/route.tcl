@@ -39,6 +39,7 @@ set scan_clock_nets [scan_clock_nets [[ord::get_db_block] findNet clk_scan]]
 set_dont_touch [get_nets [lmap net $scan_clock_nets {$net getName}]]
 puts "route: [llength $scan_clock_nets] nets of the clk_scan distribution kept from repair"
 global_route -start_incremental
+
 repair_design
 repair_timing -setup
 free_hold_cells

@@ -3,8 +3,7 @@ set vts {RVT LVT}
 
 # hardened lane and SRAMs, the lane's timing view named by corner
 set lane_views build/bsf_lane/views
-# the register file's view is a copy with room at its pins, made by regfile_lef.tcl
-set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef build/bsf_top/views/fakeregfile_128x64.lef $lane_views/bsf_lane.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeregfile_128x64.lef $lane_views/bsf_lane.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib $lane_views/bsf_lane_CORNER.lib]
 
 # floorplan

@@ -8,17 +8,8 @@ top-finish: $(BUILD)/bsf_top/final.odb
 top-gds: $(BUILD)/bsf_top/final.gds
 top-views: $(foreach corner,SS TT FF,$(BUILD)/bsf_top/views/bsf_top_$(corner).lib) $(BUILD)/bsf_top/views/bsf_top.lef
 
-# the register file's view with room at its pins, which every stage of the top reads
-top_regfile_lef := $(BUILD)/bsf_top/views/fakeregfile_128x64.lef
-bsf_top_MACROS += $(top_regfile_lef)
-
-$(top_regfile_lef): flow/bsf_top/regfile_lef.tcl
-	@tclsh $< $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@
-
-$(BUILD)/bsf_top/synth.stamp: | $(top_regfile_lef)
-
 # the tree and shift mode stages run the top's own scripts
-top_scripts = $(addprefix flow/bsf_top/,clock.tcl scan_order.tcl tree_report.tcl hold_cells.tcl)
+top_scripts = $(addprefix flow/bsf_top/,clock.tcl gates.tcl scan_order.tcl tree_report.tcl hold_cells.tcl)
 
 $(BUILD)/bsf_top/cts.stamp: FORCE | $(BUILD)/bsf_top/place.odb
 	@$(stamp) $@ $(call cts_inputs,bsf_top) flow/bsf_top/cts.tcl $(top_scripts)
@@ -67,14 +58,15 @@ $(BUILD)/bsf_top/route.odb: $(BUILD)/bsf_top/route.stamp
 # needs are taken out, the shift mode's last hold misses repaired, and the nets
 # touched routed again; the finish reads its result
 $(BUILD)/bsf_top/eco.stamp: FORCE | $(BUILD)/bsf_top/route.odb
-	@$(stamp) $@ $(BUILD)/bsf_top/route.odb $(bsf_top_SDC) $(addprefix flow/bsf_top/,eco_find.tcl eco.tcl eco_setup.tcl eco_lib.tcl) $(top_shift_inputs)
+	@$(stamp) $@ $(BUILD)/bsf_top/route.odb $(bsf_top_SDC) $(addprefix flow/bsf_top/,eco_clock.tcl eco_find.tcl eco.tcl eco_setup.tcl eco_lib.tcl) $(top_shift_inputs)
 
 $(BUILD)/bsf_top/eco.odb: $(BUILD)/bsf_top/eco.stamp
 	@echo "ECO of bsf_top on its routed wires"
-	@$(call run_layout,bsf_top,flow/bsf_top/eco_find.tcl,$(BUILD)/bsf_top/route.odb,$(BUILD)/bsf_top/eco_candidates.txt,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_find.log)
-	@$(call run_layout,bsf_top,flow/bsf_top/eco.tcl,$(BUILD)/bsf_top/route.odb,$(BUILD)/bsf_top/eco_hold.odb,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/eco.log)
+	@$(call run_layout,bsf_top,flow/bsf_top/eco_clock.tcl,$(BUILD)/bsf_top/route.odb,$(BUILD)/bsf_top/eco_clock.odb,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_clock.log)
+	@$(call run_layout,bsf_top,flow/bsf_top/eco_find.tcl,$(BUILD)/bsf_top/eco_clock.odb,$(BUILD)/bsf_top/eco_candidates.txt,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_find.log)
+	@$(call run_layout,bsf_top,flow/bsf_top/eco.tcl,$(BUILD)/bsf_top/eco_clock.odb,$(BUILD)/bsf_top/eco_hold.odb,$(bsf_top_SDC_SHIFT),$(BUILD)/bsf_top/eco.log)
 	@$(call run_layout,bsf_top,flow/bsf_top/eco_setup.tcl,$(BUILD)/bsf_top/eco_hold.odb,$@,$(bsf_top_SDC),$(BUILD)/bsf_top/eco_setup.log)
-	@grep -h '^eco:' $(BUILD)/bsf_top/eco_find.log $(BUILD)/bsf_top/eco.log $(BUILD)/bsf_top/eco_setup.log
+	@grep -h '^eco:\|^gates:' $(BUILD)/bsf_top/eco_clock.log $(BUILD)/bsf_top/eco_find.log $(BUILD)/bsf_top/eco.log $(BUILD)/bsf_top/eco_setup.log
 
 $(BUILD)/bsf_top/finish.stamp: FORCE | $(BUILD)/bsf_top/eco.odb
 	@$(stamp) $@ $(call finish_inputs,bsf_top) $(BUILD)/bsf_top/eco.odb
