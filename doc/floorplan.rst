@@ -20,7 +20,7 @@ macro                    outline (um)        pins
 ``fakeregfile_128x64``   8.360 x 33.600      all signal pins on one side edge (M4), supplies on M4
 =======================  ==================  =====================================================
 
-The kit's view of ``fakeregfile_128x64`` starts its M4 supply stripes (96 nm wide) 24 nm from the pin edge, level with a quarter of the pins, some of which touch a stripe's long edge. The technology's M4 rules ask 72 nm between a wide wire and a minimum one, so no wire can reach those pins legally. The flow places and routes with a copy of the view, made at run time by ``flow/bsf_top/regfile_lef.tcl``, whose stripes and M4 obstruction start 0.3 um in from the pin edge. Sign-off reads the kit's own view, so the router's wires into the first 0.3 um of each register file show there as spacing faults and shorts. These stay open in ``signoff/pending`` until a register file with room at its pins replaces the kit's; ``doc/integration.rst`` asks the chip for one.
+Both memory views put their signal pins as 24 nm squares on M4 along one edge, on a pitch of 0.144 um (register file) or 0.288 um (SRAM), and start 96 nm M4 supply stripes 24 nm inside that edge, level with a quarter of the pins. The technology asks 72 nm between a wide M4 shape and a minimum one, so a pin can be reached only by a wire that ends on the pin along its own M4 track. A via from M5 onto a pin brings an M4 enclosure 46 nm long, which reaches past the pin towards the stripe, and the router's area patch for it ran into the macro. The floorplan therefore blocks M5 over the first 0.1 um of every SRAM and register file, and places them so that their pin centres fall on the top's M4 tracks (a y origin on a multiple of 48 nm for R0 and MY, 24 nm above one for MX and R180). The top then routes against the kit's own views with no violation. A test route of one register file alone gave 313 markers with the M5 approach open and none with it blocked.
 
 Placement sites are 0.054 by 0.270 um. Lanes are placed on multiples of 0.432 um in x, the least common multiple of the site width and the M5 pitch (0.048 um), so that the lanes' M5 pins and the top's edge pins above them share tracks.
 
