@@ -27,6 +27,7 @@ bsf_top_MACROS := $(BUILD)/bsf_lane/views/bsf_lane.lef $(foreach corner,SS TT FF
 all: lane-place
 
 include tools/flow.mk
+include flow/handoff.mk
 -include tools/sim.mk
 -include ci.mk
 include scripts/checks/checks.mk

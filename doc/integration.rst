@@ -1,45 +1,236 @@
 Integration notes
 =================
 
-This page gives what the chip around Ystad-BSF must do for the block to work as specified in :doc:`spec` and :doc:`interface`.
+Ystad-BSF is delivered as one hard block, ``bsf_top``, 414.072 by 241.920 um. It contains eight instances of the hardened lane ``bsf_lane``, 16 ``fakeram_256x64`` tile buffers and 16 ``fakeregfile_128x64`` calibration macros, and it is timed in two modes, ``func`` and ``shift``. The chip around it supplies the clocks, the resets, the bumps of the power grid and the memories that replace the kit's SRAM views. Ports, registers and ordering rules are specified in :doc:`interface`, and the constraints in :doc:`constraints`.
 
 Clocks
 ------
 
-``clk_core`` comes from the chip PLL at 1.0625 GHz. ``clk_cfg`` is made inside the block by dividing ``clk_core`` by two and is forwarded on ``clk_cfg_out``, so the AXI master must be clocked from ``clk_cfg_out`` and time its ports against that pin. Each ``clk_tx<i>`` comes from lane i's PHY at 625 MHz and has no phase relation to the core or to the other links. ``clk_scan`` is used only in the shift mode.
+===============  ==================  ==========  =============================================================
+clock            source              frequency   what the chip must do
+===============  ==================  ==========  =============================================================
+``clk_core``     chip PLL            1.0625 GHz  bring the rasterizer's registers level with the block's
+                                                 registers, counting the insertion in the block's timing view
+``clk_cfg_out``  the block, from     531.25 MHz  clock the AXI master from this pin
+                 ``clk_core`` / 2
+``clk_tx<i>``    PHY of link i       625 MHz     no balance with the core or with the other links
+``clk_scan``     test controller     100 MHz     hold it low in the functional mode
+===============  ==================  ==========  =============================================================
+
+``clk_core`` enters on the west edge and reaches every register of the block through a scan mux and the root clock gates in the west strip. The block's own tree puts 562 ps of insertion at the lanes' flip-flops at SS (clock tree check, run ``top-16``), and the timing views carry that insertion as the clock tree path of the ``clk_core`` pin (see `Liberty`_). The ingress budgets count from a register of the block, so the chip's tree must bring the rasterizer's registers level with the block's registers or count the difference against the budgets. No further latency may be set on the pin.
+
+``clk_cfg`` is made inside the block by dividing ``clk_core`` by two and has no input port. It is forwarded on ``clk_cfg_out``, whose branch is delayed so that the AXI master sees the clock about when the AXI slave does (:doc:`floorplan`, Clock structure). The AXI master must be clocked from ``clk_cfg_out``. Its budgets count from the clock at that pin, so the chip's own tree from the pin to the master's registers is part of the 750 ps. ``clk_cfg_out`` stops low while ``rst_clk_n`` is asserted and is not defined in the shift mode.
+
+Each ``clk_tx<i>`` comes from link i's PHY and clocks only lane i's sender and the read side of its transmit FIFO. It has no phase relation to ``clk_core`` or to the other links, and every path between them is a synchronized crossing inside the lane, so the transmit clocks are balanced neither with each other nor with the core. The link budgets count from ``clk_tx<i>`` at the block's pin, which is also where the PHY's own timing must count from. Inside the block each transmit clock has 222 ps of insertion and 31 ps of skew (run ``top-16``).
+
+``clk_scan`` replaces every clock in the shift mode (see `Scan`_). The test controller must hold it low in the functional mode, where the constraints take it as 0.
 
 Reset sequence
 --------------
 
-Every reset is synchronized inside the block and must be held for at least 16 cycles of its domain's clock, with that clock running.
+Every reset port is asynchronous and passes through a two-stage synchronizer in its own domain, so the reset ports have no timing budget. Each reset must be held low for at least 16 cycles of its domain's clock with that clock running.
 
-1. Hold ``rst_clk_n`` low until the PLL is locked, then release it. ``clk_cfg_out`` starts within a few core cycles.
-2. Release ``rst_core_n`` and ``rst_cfg_n`` in any order. Reset the AXI master together with ``rst_cfg_n``, because an access in flight during that reset gets no response.
-3. Release each ``rst_tx<i>_n`` when its PHY is ready. The PHY must keep ``tx<i>_credit`` low while its link reset is asserted, and return one credit for each entry of its receive buffer once it has released it.
-4. Write the calibration tables, ``FORMAT``, and then ``CTRL`` to enable the lanes.
+1. Hold ``rst_clk_n`` low until the PLL is locked, then release it. ``clk_cfg`` and ``clk_cfg_out`` start once it is released.
+2. Keep ``rst_cfg_n`` low for at least 16 cycles of ``clk_cfg_out`` after that, then release it together with the reset of the AXI master. Release ``rst_core_n`` once it has been low for at least 16 cycles of ``clk_core``. ``rst_core_n`` and ``rst_cfg_n`` can be released in either order.
+3. Release each ``rst_tx<i>_n`` when link i's PHY is ready (see `Transmit links`_).
+4. Write the calibration tables, then ``FORMAT``, and then ``CTRL`` to enable the lanes.
+
+Every port accepts a transfer in the first cycle after its reset in which its ready output is high. Each reset can also be applied alone, with the effects given in :doc:`interface`, Resets. The chip must then do the following:
+
+====================  ===========================================================================================
+reset alone           what the chip must do
+====================  ===========================================================================================
+``rst_clk_n``         assert it only while the PLL is not locked. ``clk_cfg_out`` stops low meanwhile, and the
+                      configuration side keeps its state.
+``rst_core_n``        restart the stripe, because the tile in progress is cut on every link. Write ``FORMAT`` and
+                      ``CTRL`` again, because the core reset clears the registers and disables every lane. The
+                      calibration tables are not reset.
+``rst_cfg_n``         reset the AXI master with it, because an access in flight when it asserts gets no response
+``rst_tx<i>_n``       follow the credit rule below. The lane discards its words until the first word of the next
+                      stripe, so the receiver must restart its word count at a stripe start.
+====================  ===========================================================================================
 
 After the shift mode every domain's reset must be applied again, because the state is undefined.
 
-Link behaviour
+Port timing
+-----------
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in the constraints. Each budget counts from one reference, which is a clock edge at one point of the block:
+
+======================  ==========================================  ======================  ==================================
+interface               ports                                       budget (ps)             reference
+======================  ==========================================  ======================  ==================================
+ingress                 ``in_valid``, ``in_data``, ``in_last``,     input 470               the ``clk_core`` register of the
+                        ``in_pass``, ``in_sos``                                             block nearest its mean arrival
+ingress                 ``in_ready``                                output 425              the same register
+AXI4-Lite               every ``axi_*`` port                        input and output 750    ``clk_cfg_out`` at its pin
+link i                  ``tx<i>_data``, ``tx<i>_valid``             output 720              ``clk_tx<i>`` at its pin
+link i                  ``tx<i>_credit``                            input 640               ``clk_tx<i>`` at its pin
+test, shift mode        every port                                  4,000 in and out,       the ``clk_scan`` register of the
+                                                                    minimum 0               block nearest its mean arrival
+======================  ==========================================  ======================  ==================================
+
+Each functional figure was used as both the minimum and the maximum delay when the block was closed, so the chip must time its side of each path to the same figure for setup and for hold. A reference at the mean arrival is chosen once the block's tree is built. In the delivered constraints it is a named register clock pin (``-reference_pin``), which the chip's timing must take as it stands. In the functional mode ``scan_mode`` and ``scan_en`` are static, and the paths from ``scan_in`` and to ``scan_out`` are not timed.
+
+Transmit links
 --------------
 
-A lane sends 128 words for each tile and carries no framing. The PHY asserts the lane's link reset whenever it clears its own receive buffer. The lane then discards its words and resumes with the first word of the next stripe, so the receiver must restart its word count at a stripe start after every link reset. The discarded words are counted in ``LINK_DROP<i>``.
+A lane sends 128 words for each tile, in the order of :doc:`interface`, Word order, and the link carries no framing. The sender keeps a credit count, which is zero after a link reset, and sends a word only while the count is above zero.
 
-A core reset alone cuts the tile in progress on every link and keeps the credit counts. The system must restart the stripe after it.
+The PHY must keep ``tx<i>_credit`` low while ``rst_tx<i>_n`` is asserted. After releasing it, the PHY returns one credit for each entry of its receive buffer, and it may hold at most 63 credits outstanding. The credit input passes through three flip-flops without reset, so a credit returned in the first cycle after the release is still counted. The PHY asserts the link reset whenever it clears its own receive buffer. Words discarded after a link reset are counted in ``LINK_DROP<i>``.
 
-The PHY may hold up to 63 credits outstanding. A buffer of 16 entries is enough for the full rate of 531 M words/s when the credit round trip is under about 18 ``clk_tx`` cycles (0.85 words a cycle at full load).
+A core reset alone cuts the tile in progress on every link, and the links keep their credit counts. The system must restart the stripe after it.
+
+Each lane makes 531 M words/s at full load, 0.85 words for each ``clk_tx`` cycle. A receive buffer of 16 entries therefore keeps the link at full rate while the credit round trip stays under 16 / 0.85, about 18 ``clk_tx`` cycles.
 
 Configuration
 -------------
 
-``FORMAT`` must be written only while every lane is disabled and idle. Calibration tables can be written and read back only while the lane concerned is disabled and idle; other calibration accesses complete with SLVERR. Clearing a lane's enable takes effect at the next tile boundary, so software should wait for the lane's busy and pending bits in ``STATUS`` to fall before it writes the lane's table.
+``FORMAT`` must be written only while every lane is disabled and idle. Calibration tables can be written and read back only while the lane concerned is disabled and idle, and other calibration accesses complete with SLVERR. Clearing a lane's enable takes effect at the next tile boundary, so software must wait for the lane's busy and pending bits in ``STATUS`` to fall before it writes the lane's table.
+
+Supplies and bumps
+------------------
+
+The block has two supply nets, ``VDD`` and ``VSS``. The top's grid is a mesh of M7, M8 and M9 over M1 and M2 rails, and it reaches the lanes' M6 supply pins and the SRAMs' M4 supply pins from M7 (:doc:`floorplan`, Power grid). The supply pins of the top are the pieces of M9 under the bump pads, 16 um long, so a drop analysis that feeds the grid at its pins feeds it where the bumps are.
+
+The bumps of each net lie on a 50 um lattice with 16 um pads (``flow/bsf_top/pdn.tcl``). Three M9 straps of the pad's net, 1.6 um wide, run under every pad, on its center line and 5 um to either side. Positions are pad centers in um from the die's lower left corner:
+
+=====  ========================================  =====  ==============
+net    pad centers                               pads   supply pins
+=====  ========================================  =====  ==============
+VDD    (25 + 50i, 25 + 50j), i = 0 to 7,         40     120
+       j = 0 to 4
+VSS    (50 + 50i, 50 + 50j), i = 0 to 7,         32     96
+       j = 0 to 3
+=====  ========================================  =====  ==============
+
+The chip's bump array must put a pad of the right net over each of these positions. Sign-off feeds the grid at nine points on each pad, three along each strap, which ``scripts/bump_sources.py`` writes into the ``[power]`` table of ``signoff/bsf_top.toml`` from the top's DEF.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The figures are those of the sign-off analysis, fed at the supply pins, so they leave out the bumps and the package.
+
+=====  ======  ================  ==================
+level  share   measured          run
+=====  ======  ================  ==================
+lane   0.5%    0.046%            ``signoff-lane-06``
+top    2.5%    1.28% (8.97 mV)   ``signoff-top-02``
+=====  ======  ================  ==================
+
+The top's analysis assumes 3.5 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeregfile_128x64``.
+
+Idle power
+----------
+
+Idle power must stay within 15% of full-load standard-cell power (:doc:`spec`, Clock gating). The idle power check (:doc:`checks`, Idle power) measures both at TT on the final netlists and parasitics, with the activity of every pin taken from the testbench's runs.
+
+Idle is the testbench's ``idle`` run. After the power-up resets every link is out of reset, ``FORMAT`` is written (two passes, SHIFT 3) and every lane is enabled in ``CTRL``. For the next 3,200 core cycles no beat is offered, ``in_ready`` stays high, the AXI port is quiet and no link sends a word, while ``clk_core`` and every ``clk_tx<i>`` run at their roots and ``clk_scan`` is held low. The run checks that ``in_ready`` stays high and that ``STATUS``, ``TILES``, ``MALFORMED`` and every drop counter read zero afterwards. Full load is the ``workload`` run, with the same format and every lane enabled, measured over tiles 1 to 7, in which the block takes a beat every cycle (64.00 pixels a cycle).
+
+In idle the eight lane gates and the calibration write gate are closed, because no tile is pending, no lane is busy and no calibration access is under way. Each lane's ``clk_core`` pin therefore stops, together with that lane's logic at the top: its tile buffers, calibration read port, column registers and SRAM clocks. The following logic stays clocked:
+
+- the free branch of ``clk_core``: the registers, synchronizers, status counters, flow logic and clock divider
+- the ingress, whose gate stays open while ``in_ready`` is high so that the first beat after idle is captured
+- the AXI slave on ``clk_cfg``
+- in each lane on ``clk_tx``, the FIFO read side, the credit logic and the sender's control flip-flops. The sender's data register is loaded only when a word is sent.
+
+The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of run ``top-16`` and the lane under it. The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. Each measured row is taken from the last line of the ``ratio.txt`` named, which the check rewrites at every run.
+
+====================================  ==========  ============  ======  ==========================================
+level                                 idle (mW)   full load     ratio   source
+                                                  (mW)
+====================================  ==========  ============  ======  ==========================================
+lane (lane 0)                         0.146       10.722        1.4%    ``build/checks/power/bsf_lane/ratio.txt``
+whole block, top and eight lanes      5.824       110.718       5.3%    ``build/checks/power/bsf_top/ratio.txt``
+top's own logic (estimate)            4.655       24.943        18.7%   block less eight times lane 0
+====================================  ==========  ============  ======  ==========================================
+
+The limit of 15% is judged on the lane and on the whole block, and both pass. The top's own row is not measured and is not judged. It assumes that every lane draws what lane 0 draws in the lane's check. By that estimate the top's own logic, whose ingress and free branch stay clocked in idle, draws about 80% of the block's idle power. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.270 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
+
+SRAMs and register files
+------------------------
+
+The block is laid out and timed with the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` views. They have no layout, so they are empty cells in the GDS, and their Liberty views are typical only. The constraints derate their cell delays by 10%, early and late, in place of the 5% of every other cell. Every figure that rests on these views is an estimate: the top's setup and hold slack on paths to and from the macros at SS and FF, the macros' read path of 218 ps clock to output, the lead of about 60 ps by which their clocks arrive ahead of their registers to cover their 50 ps input hold, and the macros' power above. The memories that replace them must keep the pin positions and outlines of these views, and their own timing views must be checked against the block's paths at every corner.
+
+Every signal pin of ``fakeregfile_128x64`` is a 24 nm square on M4 along one side edge, and the kit's view starts its 96 nm M4 supply stripes 24 nm from those pins, level with a quarter of them. A via from M5 onto such a pin brings an M4 enclosure wider than the pin, which reaches the stripe. The top therefore reaches every pin of the SRAMs and register files along its M4 track from outside the macro, and blocks M5 over the first 0.1 um of each macro from its pin edge (``flow/bsf_top/floorplan.tcl``). The chip's register file should leave room behind its pin edge, free of M4 supply and obstruction, for a via onto each pin. With such a view that rule can be removed and the router can reach the pins from M5.
+
+Scan
+----
+
+In the shift mode (``scan_mode`` and ``scan_en`` high) ``clk_scan`` clocks every register through the muxes at the clock roots, every root gate is held open, and every reset synchronizer output is held inactive, so the chains shift whatever the reset ports do. ``clk_core`` and every ``clk_tx<i>`` must be held low. The 72 chains shift in parallel, eight in each lane and eight in the top.
+
+=============  =====  ===========  ====================================================================
+port           dir    width        function
+=============  =====  ===========  ====================================================================
+``scan_mode``  in     1            1 in the shift mode, static
+``scan_en``    in     1            shift enable
+``scan_in``    in     72           chain inputs, chain j of lane i on bit 8i + j, chain k of the top on
+                                   bit 64 + k
+``scan_out``   out    72           chain outputs, in the same order
+=============  =====  ===========  ====================================================================
+
+=============  ==========  ================================  ==========================
+bits           partition   flip-flops per chain              lockup latches per chain
+=============  ==========  ================================  ==========================
+8i + 7 to 8i   lane i      561 on chains 0, 1, 3, 4 and 6,   2
+                           562 on chains 2, 5 and 7
+71 to 64       top         586 on bits 64 and 68,            2 on bits 64 to 67,
+                           587 on the others                 0 on bits 68 to 71
+=============  ==========  ================================  ==========================
+
+The chain table of each level is its scan report, ``reports/scan_chains.rpt`` in ``build/bsf_lane`` and ``build/bsf_top``. The scan shift check of run ``top-16`` shifted all 72 chains with these lengths (``build/checks/scan/bsf_top/result.txt``), so a full shift of every chain takes 587 ``clk_scan`` cycles, and the shortest chain is 4.4% shorter than the longest. Every scan flip-flop is an ``SDFHx1``, whose only output is inverted, so a chain of odd length returns the complement of its input. Lockup latches and output buffers do not invert.
 
 Hand-off views
 --------------
 
-For each level the hand-off contains the GDS, the abstract LEF, Liberty timing views for the SS, TT and FF corners, the netlist, SPEF for each corner and the constraints of both modes (``func`` and ``shift``). The make targets that build them are listed in the README.
+Each level of Ystad-BSF, the lane (``bsf_lane``) and the top (``bsf_top``), is delivered as a folder of views of its finished layout. ``make views`` writes ``build/handoff/bsf_lane/`` and ``build/handoff/bsf_top/``, and ``make views-lane`` or ``make views-top`` writes one of them. Every file is taken from the level's finished build in ``build/<level>/``. The top's GDS and timing already contain the lane, so both folders must come from one build of the lane.
 
-Memories
---------
+================================  ===============================================================================
+file                              content
+================================  ===============================================================================
+``<level>.gds``                   routed layout with the kit's cells merged. The top's holds the lane's layout,
+                                  and the SRAMs and register files (``fakeram_256x64``,
+                                  ``fakeregfile_128x64``) are empty cells.
+``<level>.lef``                   abstract, written by ``write_abstract_lef -bloat_occupied_layers`` with
+                                  ``SYMMETRY X Y`` added
+``<level>_<corner>.lib``          timing model at SS, TT or FF, written by ``write_timing_model`` in a session of
+                                  its own for each corner, from the functional constraints without
+                                  ``set_driving_cell``
+``<level>.v``                     routed netlist, without fill cells
+``<level>_<corner>.spef``         parasitics of the routed layout. One set of extraction rules serves every
+                                  corner, so the three files are the same.
+``<level>_func.sdc``              constraints of the functional mode, written by the timer
+``<level>_shift.sdc``             constraints of the shift mode, written by the timer
+``MANIFEST.txt``                  name, size in bytes and SHA-256 of each file above
+================================  ===============================================================================
 
-The block is laid out with the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` views, which carry no layout. The memories that replace them must keep the pin positions and outlines of those views. The register file must also leave the first 0.3 um behind its pin edge free of M4 supply and obstruction, because the kit's view puts its M4 stripes too close to a quarter of its pins for any legal wire to reach them (see :doc:`floorplan`, macro outlines).
+The logs of the constraint sessions are kept in ``build/handoff/logs/`` and the check reports in ``build/handoff/check/``. Neither folder is delivered.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints source the sign-off's procedures (``/opt/signoff/sdc.tcl``), which place each budget counted from the mean clock arrival against the register nearest it. They can therefore be read only inside this flow. The delivered constraints are written by the timer instead. Each mode's file in ``constraints/`` is read on the level's ``final.odb`` with the routed parasitics of all three corners and the clock trees marked as built, and ``write_sdc`` writes what the timer holds. Every collection is then a list of names, every budget counted from the mean arrival is a figure whose register is named by ``-reference_pin``, and every clock is propagated. Times are in ps and loads in fF, the units of the kit's Liberty.
+
+One reference register serves all three corners, chosen nearest the mean arrival at every corner, where sign-off chooses one for each corner. Timed on the routed layouts at each corner, the delivered constraints gave worst slacks within 2 ps of those of the project's constraints. ``write_sdc`` names the SS library in ``set_driving_cell``, which a session at TT or FF does not have, so that option is removed and the driving cell is taken from the Liberty read.
+
+``make views-check`` reads each mode's constraints at each corner in a new session that holds only the level's netlist and Liberty (the kit's cells, the SRAM views and, at the top, the delivered lane views). The session sources nothing. The check fails on any warning or error while the constraints are read, such as an unmatched name or an unknown command, on a line that names ``/opt`` or sources a file, and on constraints without a clock. Its report is ``build/handoff/check/<level>_<mode>_<corner>.rpt``, and the faults are listed in the same name ending in ``.failed``. The manifest is written only after every check of its level has passed. It is also refused when a copied file no longer matches its source, when a view or the constraints are older than the level's ``final.odb``, or when the lane's GDS or views are newer than the top's ``final.odb``, so that a folder with a manifest comes from one build. ``make views-check-bad`` appends ``tests/cases/handoff_sdc_bad/unresolved.sdc`` to the lane's functional constraints and passes only if the check then reports an unmatched name, an unknown command and a path under ``/opt``.
+
+Abstracts
+~~~~~~~~~
+
+The abstracts are read after the kit's technology LEF. Each layer that a level uses is obstructed over its whole outline, so the level above can route across the lane only on M7 and above, and across the top not at all.
+
+==========  =====================  ==========================  ============  ====================
+level       size (um)              signal pins                 supply pins   obstructed layers
+==========  =====================  ==========================  ============  ====================
+bsf_lane    86.4 x 62.64           M5                          M6            M1 to M6
+bsf_top     414.072 x 241.92       M4 (west edge) and M5       M9            M1 to M9
+==========  =====================  ==========================  ============  ====================
+
+Either level can be placed mirrored in x or y.
+
+Liberty
+~~~~~~~
+
+Read exactly one corner's view in a timing session, together with the kit's Liberty of the same corner. With several corners loaded in one session, the fast view takes the slow corner's clock-to-output, which hides hold misses at the level above.
+
+The lane's clock trees were built and propagated when its views were written. Each clock pin (``clk_core``, ``clk_tx``) therefore carries the insertion of the lane's own tree as its clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``), and every arc from a clock pin already counts it. The tree above must be balanced to the lane's clock pins with that insertion taken into account (see :doc:`floorplan`), and no further latency may be set on those pins, or the lane's registers would be counted late twice.
+
+The views model the functional mode, with ``scan_mode`` and ``scan_en`` held at 0. In the shift mode both clock pins of a lane carry ``clk_scan``, which the model cannot relate to each other, so shift paths inside a level are timed on its netlist and SPEF with its shift constraints. Flat timing of the top reads each lane's netlist and SPEF below its instance (``read_spef -path u_lane0``), and the lane's crossing bounds from ``bsf_lane_func.sdc`` (its ``set_max_delay`` and ``set_false_path`` lines) must then be set on each instance with that lane's ``clk_tx<i>``.
