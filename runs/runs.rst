@@ -40,6 +40,12 @@ top-14      final           -58.2   --     +5.2     not kept  0      4,669.7    
 so-top-01   sign-off        -48.4   --     -11.4    --        0      4,669.7     whole run of top-14 (``signoff-top-01.rst``)
 top-15      final           -23.1   --     +6.8     not kept  0      4,676.5     ECO of hold cells and shift hold (``top-06.rst``)
 top-16      final           -3.9    --     +7.0     not kept  0      4,676.9     ECO sizing, the top handed on (``top-06.rst``)
+top-17      final           -4.6    --     +9.3     not kept  0      not kept    kit's register-file view, M5 off pin edges (``top-07.rst``)
+top-18      final           +7.5    --     +13.1    not kept  0      not kept    gates balanced on estimates, dropped (``top-07.rst``)
+top-19      final           +14.9   --     +12.6    not kept  0      not kept    gates balanced on extracted wires (``top-07.rst``)
+top-20      final           +16.6   --     +11.7    not kept  0      not kept    lanes' clock pins balanced (``top-07.rst``)
+top-21      final           +6.1    --     +5.8     not kept  0      not kept    register leaves balanced (``top-07.rst``)
+top-22      final           +6.1    --     +9.0     not kept  0      not kept    functional hold after the clock ECO (``top-07.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.
