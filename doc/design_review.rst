@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below shows a failing case that was worked through the plan. The fixes are part of :doc:`spec` and :doc:`interface`, and each finding is covered by the testbench run or flow run named in the last column (runs are the ``+test=`` names of the top-level testbench).
+The plan was reviewed twice against the requirements. Each finding below shows a failing case that was worked through the plan. The fixes are part of :doc:`spec` and :doc:`interface`, and each finding is covered by the testbench run or flow run named in the last column (runs are the ``+test=`` names of the top-level testbench).
 
 First review
 ------------
@@ -66,4 +66,41 @@ S5     serious   A pixel meeting dead beams in two successive     The carried le
 S6     minor     Credits returned in the first cycles after a     The credit input passes three flip-flops         ``linkreset``
                  link reset are lost while the sender's reset     without reset before it is counted, and the PHY
                  synchronizer is still asserted.                  keeps it low during reset.
+=====  ========  ===============================================  ===============================================  ==========================
+
+Layout closure
+--------------
+
+Faults found while the layouts were closed, each with the case that showed it.
+
+=====  ========  ===============================================  ===============================================  ==========================
+id     severity  failing case                                     fix                                              test or run
+=====  ========  ===============================================  ===============================================  ==========================
+L1     serious   Routed against the kit's register-file view,     The top reads the kit's view, and M5 is blocked  sign-off routing and LVS
+                 the router dropped vias from M5 onto pins that   over the first 0.1 um of every SRAM and          of run top-19 and of the
+                 lie within 48 nm of an M4 supply stripe, and     register file, so each pin is reached along its  run of record
+                 the vias' M4 enclosure reached the stripe: 313   own M4 track (:doc:`floorplan`, Macro
+                 markers on one register file alone, about 2,200  outlines).
+                 at the top (run top-02). An altered copy of the
+                 view left 2,193 markers and an LVS short
+                 against the kit's view (signoff-top-02).
+L2     serious   clk_core skew across the block 121 ps at SS      A first ECO session balances the lanes' clock    ``check-clocks-top`` on
+                 against 100 ps (top-16). The tree stage          pins, the root gates and the register leaves on  top-21 and on the run of
+                 balanced the gated subtrees, the lanes against   the extracted wires.                             record
+                 their tile buffers and single leaves on the
+                 placement's estimates, which missed by 30 to 60
+                 ps once routed.
+L3     minor     The flat check counted the input budgets from    The flat check counts every port budget from     ``check-flat-top``
+                 the mean register of the whole block, a lane     the register pin that the top's constraints
+                 flip-flop, and read one ingress input 5.5 ps     resolve (:doc:`constraints`, Port budgets of
+                 short that sign-off passed (top-16).             the top).
+L4     serious   The kit's scan flops keep an unconditional hold  The shift constraints of both levels cut the     ``check-capture-lane``,
+                 check on D, so the shift mode repaired hold on   hold check to the scan flops' D pins, and a      ``check-capture-top``,
+                 functional paths that capture nothing there      check proves for every such pin that SE is 1     ``check-capture-bad``,
+                 (ingress inputs, top-11 to top-16), and the      and the next state ignores D.                    ``check-flat-top``
+                 flat check missed shift hold by 38.6 ps at the
+                 lanes' synchronizer first stages.
+L5     minor     The flat check's copy of the lane's exceptions   A generator writes the per-instance exceptions   ``check-exceptions-bad``
+                 was written by hand and could drift from the     from the lane's constraints at every run and
+                 lane's constraints.                              stops on a constraint it has no rule for.
 =====  ========  ===============================================  ===============================================  ==========================
