@@ -146,6 +146,8 @@ address       name                   type   reset   fields
 
 ``CTRL`` and ``FORMAT`` honour ``axi_wstrb`` byte by byte. RC counters are 32 bits wide and wrap. A write of any value clears one, whatever its strobes. In the cycle of a clear, the counter takes that cycle's increment, so no event is lost. ``FORMAT`` must be changed only while every lane is disabled and idle.
 
+A register access takes effect in a core cycle between the transfer of its address and the raising of its response (``axi_bvalid`` or ``axi_rvalid``). No read has a side effect. A write applied again in later cycles of that span leaves the register or counter as one write in the last of them would, so a repeated access has no visible effect and no register of the map can show it.
+
 A lane is idle when its ``STATUS`` busy and pending bits are both low. Tile pending means that a tile for the lane is being received, is held in its tile buffer, or is being read out.
 
 Calibration tables

@@ -198,8 +198,16 @@ module bsf_tb;
     cfg_cycle = 0;
   end
 
-  always @(posedge clk_core)
+  // edge times for the link latency check
+  localparam int EDGE_HISTORY = 4096;
+  realtime core_edge_time [EDGE_HISTORY];
+  realtime tx_edge_time [8][4];
+  longint tx_edges [8] = '{default: 0};
+
+  always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
+    core_edge_time[(core_cycle + 1) % EDGE_HISTORY] = $realtime;
+  end
 
   always @(posedge clk_cfg_out)
     cfg_cycle <= cfg_cycle + 1;
@@ -246,6 +254,11 @@ module bsf_tb;
       .returned(phy_returned[i]),
       .errors(phy_errors[i])
     );
+
+    always @(posedge clk_tx[i]) begin
+      tx_edge_time[i][tx_edges[i] % 4] = $realtime;
+      tx_edges[i]++;
+    end
 
     always @(negedge clk_tx[i]) begin
       link_monitor(i);

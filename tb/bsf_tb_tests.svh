@@ -129,12 +129,14 @@
     int last;
     real pixels_per_cycle;
     real start_ns;
+    int blocks;
 
     deadline_ns = 200000;
     setup_case("workload", 8'hFF);
     lanes = case_mask;
 
     phase = "traffic";
+    block_timing = 1'b1;
     start_ns = $realtime;
     for (int tile = 0; tile < case_tiles; tile++)
       push_tile(tile, lanes);
@@ -145,6 +147,14 @@
       fail($sformatf("STATUS %h while every lane receives a tile", status));
     wait_beats(100000);
     wait_idle(100000);
+    block_timing = 1'b0;
+    blocks = 0;
+    for (int lane = 0; lane < 8; lane++)
+      blocks += case_words[lane] / WORDS_PER_BLOCK;
+    if (blocks_timed != blocks)
+      fail($sformatf("first words of %0d blocks timed, expected %0d", blocks_timed, blocks));
+    else
+      $display("first words of %0d blocks sent on time", blocks_timed);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
 
