@@ -11,8 +11,14 @@ set_case_analysis 1 [get_ports scan_en]
 # While SE is 1 a scan flop's next state is SI, but the kit's Liberty keeps an unconditional
 # hold check on D beside the ones for SE low, and the timer applies it whatever SE holds. D
 # captures nothing in this mode, so its hold is not timed (proof: scripts/checks/shift_capture.tcl).
-set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_flop_data
+set scan_flop_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
+# a netlist from before the scan swap has none
+if {[llength $scan_flop_data]} {
+  set_false_path -hold -to $scan_flop_data
+  # An input that reaches nothing but D pins would be left without a hold check, so its
+  # paths to them are bounded as an asynchronous input's are.
+  set_max_delay -ignore_clock_latency 10000 -from [all_inputs -no_clocks] -to $scan_flop_data
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

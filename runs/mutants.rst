@@ -5,21 +5,24 @@ The mutant draw of sign-off (``--only mutants``) runs in CI at both levels. The 
 
 The first draw at the top caught 24 and 13. Its survivors led to the eight-pass case, dead beams that use every queue slot and row in every lane, link resets on every lane, partial-strobe register writes, a counter clear while the counter counts and a configuration reset swept across calibration writes. Each new test was seen to fail on its mutant, planted in a copy of the RTL. The new tests also found that a lane disabled while idle kept its residuals, which commit fc0a910 fixed.
 
-Four mutants survive, and none of them changes what the ports show:
+Of the four survivors of that draw, draw 13 is now caught: the workload run checks that every block's first word leaves its link on the third ``clk_tx`` edge after its FIFO write, 27 core cycles after the tile's last beat (``tb/bsf_tb_scoreboard.svh``, ``check_block_timing``). Planted by hand in a copy of the RTL, the mutant fails the workload run with 20 errors, and the design passes. The top's draw (``signoff run signoff/bsf_top.toml --only mutants -j 4``, on the bench of commit 062789d) catches 27 of 30 (90%) and 20 of 20 in control logic. Three mutants survive, and none of them changes what the ports show:
 
 =====  ===============================================  ==============================================================
 draw   change                                           why no test at the ports sees it
 =====  ===============================================  ==============================================================
-3      ``bsf_regs``: ``!done`` stuck at 1 in the        the access repeats while the four-phase request is held; the
-       start of a register access                       last repeat falls on the edge that raises ``axi_bvalid``, and
-                                                        a later read samples a cycle after it, within what the
-                                                        specification allows for an access
+3      ``bsf_regs``: ``!done`` stuck at 1 in the        the access repeats while the four-phase request is held and
+       start of a register access                       ends before the response; a repeated write or clear leaves the
+                                                        state of one write in the last of those cycles, which
+                                                        :doc:`../doc/interface` allows (Register map), and reads have
+                                                        no side effect, so no register of the map shows it
 8      ``bsf_clock_reset``: the configuration reset's   it changes the calibration write gate only in the first
-       hold on the calibration write gate inverted      ``clk_cfg`` cycle of a configuration reset, when the write
-                                                        enable is already low
-13     ``bsf_sync``: bit 0 of lane 0's synchronized     the write pointer rests at an odd value for one core cycle
-       FIFO write pointer stuck at 0                    only, so the read side never reads an unwritten word; words
-                                                        are delayed by a cycle or two
+       hold on the calibration write gate inverted      ``clk_cfg`` cycle of a configuration reset; the write itself
+                                                        opens the gate, so a write in that cycle lands in both
+                                                        designs (the ``gates`` sweep already makes one), and the only
+                                                        difference is clock pulses at the register files while their
+                                                        write enable is low; a check on the macros' clocks saw it,
+                                                        but a bench may not reach inside the design
 30     ``bsf_tile_buffer``: ``padded`` stuck at 0 in    the SRAM is also read for the padded columns of a short
-       the SRAM read enable                             tile, but that data is zeroed before use
+       the SRAM read enable                             tile, but that data is zeroed before use; the specification
+                                                        does not say that padded columns are not read
 =====  ===============================================  ==============================================================
