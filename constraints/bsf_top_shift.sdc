@@ -18,6 +18,9 @@ if {[llength $scan_flop_data]} {
   # An input that reaches nothing but D pins would be left without a hold check, so its
   # paths to them are bounded as an asynchronous input's are.
   set_max_delay -ignore_clock_latency 10000 -from [all_inputs -no_clocks] -to $scan_flop_data
+  # The link resets also enter the lanes raw, whose views give them no hold check, so every
+  # path from them is bounded.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_tx*_n]
 }
 
 # drivers and loads

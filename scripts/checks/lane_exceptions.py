@@ -9,7 +9,7 @@ BOUNDARY_COMMANDS = {
     "set_timing_derate", "set_input_delay", "set_output_delay",
 }
 BOUNDARY_QUERIES = {"get_ports", "all_inputs", "all_outputs", "at_mean_arrival", "mean_clock_arrival"}
-SIGNOFF_HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_PROCEDURES = "/opt/signoff/sdc.tcl"
 
 EXCEPTION_COMMANDS = {"set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_disable_timing"}
 # queries that follow current_instance, and plain list commands
@@ -251,7 +251,7 @@ class Lane:
                 for port in match.group(2).strip("{}").split():
                     self.case_values.append((port, match.group(1)))
             elif name == "source":
-                if words[1:] != [SIGNOFF_HELPER]:
+                if words[1:] != [SIGNOFF_PROCEDURES]:
                     self.fail(line, f"sources {' '.join(words[1:])}")
             elif name in BOUNDARY_COMMANDS:
                 pass

@@ -40,7 +40,7 @@ if {[info exists ::env(CHECK_REFERENCES)] && $::env(CHECK_REFERENCES) ne ""} {
   }
   close $file
 
-  # the constraints source the sign-off helper, which defines at_mean_arrival afresh, so it is replaced after
+  # the constraints source sign-off's SDC procedures, which define at_mean_arrival afresh, so it is replaced after
   # every source; in the flat block its own choice would be a lane flop
   proc use_references {args} {
     proc ::at_mean_arrival {clock} {
