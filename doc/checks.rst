@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off judges timing, layout, equivalence and the testbench on each level, but several targets of :doc:`spec` lie outside it: the scan chains as they shift, the share of hold-fix cells, idle power, the threshold mix, the clock trees against their own targets, timing across the hierarchy, the 40-cycle bound and the proof of the shift mode's hold false path. Short scripts in ``scripts/checks/`` measure these on the final netlists and layouts of both levels, and ``scripts/checks/checks.mk`` runs them. Each prints one line that starts with the check's name, then ``PASS`` or ``FAIL`` and its figure. Outputs go to ``build/checks/``.
+Sign-off judges timing, layout, equivalence and the testbench on each level. The targets of :doc:`spec` that lie outside it are measured by short scripts in ``scripts/checks/`` on the final netlists and layouts of both levels, and ``scripts/checks/checks.mk`` runs them. Each prints one line that starts with the check's name, then ``PASS`` or ``FAIL`` and its figure. Outputs go to ``build/checks/``.
 
 The checks read what the flow has built and never rebuild it. A missing netlist, layout, parasitics file or sign-off report fails the check, as does a simulation that does not finish or a line that a script cannot parse.
 
@@ -38,7 +38,7 @@ The simulator runs in four states from an unknown start, so an open scan input s
 Hold fix
 --------
 
-Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it: the clock tree stage and the routing stage repair the functional mode, the hold stage and, at the top, the ECO's second session (``eco_hold.def``) the shift mode. A cell that no stage's DEF holds is listed as unassigned.
+Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it. The clock tree stage and the routing stage repair the functional mode, and the hold stage and, at the top, the ECO's third session (``eco_hold.def``) repair the shift mode. A cell that no stage's DEF holds is listed as unassigned.
 
 The hold slack of each mode and corner is sign-off's own figure (``hold_slack_MODE_CORNER_ns``), read from its ``report.json``. The check fails unless that report read the same final DEF, compared by content (SHA-256), so a run on a copy of the layout serves too. Together these give the hold table for the customer, written to ``build/checks/hold/LEVEL.rst``.
 
@@ -49,7 +49,7 @@ Activity comes from the testbench's ``idle`` and ``workload`` runs on the final 
 
 A power session at TT reads the final netlists, the parasitics and the functional constraints, then removes the clocks, so that every pin, clock pins included, takes its activity from the dump. With clocks present the timer gives each clock pin its clock's full rate, and a gated or stopped clock would not show. At least 95% of the pins must have activity from the dump. Standard-cell power is the total less the macro and pad groups. The figure is the idle power divided by the workload power.
 
-For the lane alone the testbench runs the top's RTL with every lane as its final netlist, and lane 0 is measured. At the top both final netlists are simulated and one session measures the whole block, with the SRAMs left out as macros. This is the longest check: at the top the workload run on the netlists took 17 minutes and its dump of the window 3 GB, and the whole check 33 minutes. The lane's check took 15 minutes.
+For the lane alone the testbench runs the top's RTL with every lane as its final netlist, and lane 0 is measured. At the top both final netlists are simulated and one session measures the whole block, with the SRAMs left out as macros. This is the longest check. At the top the workload run on the netlists took 17 minutes and its dump of the window 3 GB, and the whole check 33 minutes. The lane's check took 15 minutes.
 
 SLVT share
 ----------
@@ -76,17 +76,17 @@ Flat timing
 
 Sign-off times the top with the lane's timing views, so paths that cross into a lane are timed only as far as the view goes. The flat session reads the top's and the lane's final netlists, links ``bsf_top``, reads the top's parasitics and each lane's under its instance (``read_spef -path u_lane<i>``), and times setup and hold in both modes at SS, TT and FF, one session for each mode and corner. Every loaded net must have parasitics. Clock gating checks that the timer infers on the clock muxes are listed apart and not judged here, because sign-off judges gating checks itself. The top's constraints leave the crossings inside a lane (the FIFO words and Gray pointers, the synchronizer inputs and the scan paths through lockup latches) and the lane's shift-mode rule on its scan flops to the lane's own constraints. Without them the FIFO words of a lane are timed as one-cycle paths from ``clk_core`` to ``clk_tx<i>`` and miss setup by about 1 ns. ``lane_exceptions.py`` therefore writes the exceptions of ``bsf_lane_func.sdc`` and ``bsf_lane_shift.sdc`` for every lane instance into the check's build folder at each run, and the flat session of each mode reads them after the top's constraints. Each lane clock is replaced by the top clock that reaches its pin (``clk_core``, ``clk_tx<i>`` for lane i, and ``clk_scan`` in the shift mode), and the queries run with the lane instance as the current instance. The generator sorts every line of the lane's constraints by the rules below and stops with the line's number on any other.
 
-=============================================  ==========================================================
-lane constraint                                in the flat design
-=============================================  ==========================================================
-``create_clock`` on the lane's ports           replaced by the top's clock, which must reach the pin
-``set_case_analysis`` on the lane's ports      the value that the top drives must reach every load of the
-                                               port inside the lane
-exceptions on inner cells, pins and clocks     set on each instance, ``all_registers`` cut to the instance
-exceptions that name only the lane's ports     left to the top's own bounds on its ports
-port delays, drivers, loads, derates, limits,  replaced by the top's own constraints and its real paths
-clock uncertainty, the sign-off helper
-=============================================  ==========================================================
+==========================================================================================  ==========================================================
+lane constraint                                                                             in the flat design
+==========================================================================================  ==========================================================
+``create_clock`` on the lane's ports                                                        replaced by the top's clock, which must reach the pin
+``set_case_analysis`` on the lane's ports                                                   the value that the top drives must reach every load of the
+                                                                                            port inside the lane
+exceptions on inner cells, pins and clocks                                                  set on each instance, ``all_registers`` cut to the
+                                                                                            instance
+exceptions that name only the lane's ports                                                  left to the top's own bounds on its ports
+port delays, drivers, loads, derates, limits, clock uncertainty, sign-off's SDC procedures  replaced by the top's own constraints and its real paths
+==========================================================================================  ==========================================================
 
 Before the flat sessions, one session of the top with the lane as its timing views, as sign-off reads it, resolves the top's port references for each mode and corner (``reference.tcl``). The flat sessions take these pins in place of ``at_mean_arrival``, as :doc:`constraints`, Port budgets of the top, requires, and each session's line names the reference it used. The lane's own timing is sign-off's, so ``check-flat-lane`` serves only to try the sessions on one level.
 
@@ -105,21 +105,21 @@ Bad inputs
 
 The inputs are in ``tests/cases/checks_bad/``. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
 
-==================  ==================================  ===================================================================
-make target         bad input                           expected failure
-==================  ==================================  ===================================================================
-check-scan-bad      ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
-                                                        so chain 3 shifts through 362 flip-flops instead of 561
-check-hold-bad      ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
-check-power-bad     ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
-                                                        workload of ``check-power-lane``
-check-slvt-bad      ``slvt_heavy.v``                    two SLVT cells among four
-check-clocks-bad    ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
-check-flat-bad      ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
-check-latency-bad   ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
-                                                        missing and nothing fires on the longer lane
-check-capture-bad   ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
-                                                        cell, so exactly that flop's D pin is unproven
-check-exceptions-   ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
-bad                                                     generator of the lane's exceptions has no rule for
-==================  ==================================  ===================================================================
+====================  ==================================  ===================================================================
+make target           bad input                           expected failure
+====================  ==================================  ===================================================================
+check-scan-bad        ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
+                                                          so chain 3 shifts through 362 flip-flops instead of 561
+check-hold-bad        ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
+check-power-bad       ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
+                                                          workload of ``check-power-lane``
+check-slvt-bad        ``slvt_heavy.v``                    two SLVT cells among four
+check-clocks-bad      ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
+check-flat-bad        ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
+check-latency-bad     ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
+                                                          missing and nothing fires on the longer lane
+check-capture-bad     ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
+                                                          cell, so exactly that flop's D pin is unproven
+check-exceptions-bad  ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
+                                                          generator of the lane's exceptions has no rule for
+====================  ==================================  ===================================================================

@@ -1,106 +1,106 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements. Each finding below shows a failing case that was worked through the plan. The fixes are part of :doc:`spec` and :doc:`interface`, and each finding is covered by the testbench run or flow run named in the last column (runs are the ``+test=`` names of the top-level testbench).
+The plan was checked against the requirements twice, each time by working failing cases through it. Each finding below gives such a case and its fix. The fixes are part of :doc:`spec` and :doc:`interface`, and the last column names the testbench run or flow run that covers each finding (testbench runs are the ``+test=`` names of the top-level testbench).
 
 First review
 ------------
 
-=====  ========  ===============================================  ===============================================  ==========================
-id     severity  failing case                                     fix                                              test or run
-=====  ========  ===============================================  ===============================================  ==========================
-R1     serious   Root gates opened only for traffic. After an     Every root gate is held open while its           ``gates``, ``resets``;
-                 idle spell ``rst_core_n`` is pulsed, but the     domain's synchronized reset is applied and for   four-state run ``xcheck``
-                 synchronously reset lanes see no clock edge.     16 cycles after release (:doc:`spec`, Clock
-                 The FIFO read side clears while the write        gating).
-                 pointer keeps its value, so stale words go
-                 out, and stale residuals reach the next tile.
-                 In a four-state start the outputs stay unknown.
-R2     serious   Calibration readback on an idle, disabled lane   A pending calibration access opens the lane's    ``calib``
-                 goes through the read port on the lane's gated   root gate until the read data is taken.
-                 branch, whose gate opened only for traffic, so
-                 ``axi_rvalid`` never rises.
-R3     serious   Calibration writes were refused only while the   Calibration writes and readback are accepted     ``calib``
-                 enable was set. Clearing it in mid-tile lets     only while the lane is disabled and idle, the
-                 writes meet the drain's reads, and a write and   slave serves one access at a time, and a write
-                 a read of one entry can meet in one cycle.       is served before a read offered with it.
-R4     serious   A link reset set the sender's credits to zero    The link reset is the PHY's buffer reset, and    ``linkreset``
-                 while the PHY had none to return, so the lane    the PHY returns one credit for each entry after
-                 stopped and in turn stopped the whole block.     release (:doc:`interface`, Transmit links).
-R5     serious   The drain stopped on ``lane_ready`` at any       Blocks of 8 columns are read whole and started   ``starve``; the latency
-                 column. A credit gap split a block, breaking     only while ``lane_ready`` is high. The lane's    assertions in the RTL
-                 either the 40-cycle bound or the word order.     reserve covers the words in flight plus one
-                                                                  more block.
-R6     minor     Two dead beams in one beam column drop two       ``stat_carry_drop[3:0]`` carries the number of   ``deadbeams``
-                 levels in one cycle, which a one-bit pulse       levels dropped in the cycle.
-                 undercounts.
-R7     minor     With ``SCAN_LINES`` at 6 and beam rows           A lane keeps 8 beam rows and 1,024 beams         first synthesis
-                 following it, eight lanes serve 6,144 beams.     whatever ``SCAN_LINES`` is. Only 8 is designed   (:doc:`spec`, Size)
-                                                                  (:doc:`spec`, Size).
-=====  ========  ===============================================  ===============================================  ==========================
+==  ========  ===============================================  ===============================================  ==========================
+id  severity  failing case                                     fix                                              test or run
+==  ========  ===============================================  ===============================================  ==========================
+R1  serious   Root gates opened only for traffic. After an     Every root gate is held open while its domain's  ``gates`` and ``resets``,
+              idle spell ``rst_core_n`` is pulsed, but the     synchronized reset is applied and for 16 cycles  four-state run ``xcheck``
+              synchronously reset lanes see no clock edge.     after release (:doc:`spec`, Clock gating).
+              The FIFO read side clears while the write
+              pointer keeps its value, so stale words go out,
+              and stale residuals reach the next tile. In a
+              four-state start the outputs stay unknown.
+R2  serious   Calibration readback on an idle, disabled lane   A pending calibration access opens the lane's    ``calib``
+              goes through the read port on the lane's gated   root gate until the read data is taken.
+              branch, whose gate opened only for traffic, so
+              ``axi_rvalid`` never rises.
+R3  serious   Calibration writes were refused only while the   Calibration writes and readback are accepted     ``calib``
+              enable was set. Clearing it in mid-tile lets     only while the lane is disabled and idle, the
+              writes meet the drain's reads, and a write and   slave serves one access at a time, and a write
+              a read of one entry can meet in one cycle.       is served before a read offered with it.
+R4  serious   A link reset set the sender's credits to zero    The link reset is the PHY's buffer reset, and    ``linkreset``
+              while the PHY had none to return, so the lane    the PHY returns one credit for each entry after
+              stopped and in turn stopped the whole block.     release (:doc:`interface`, Transmit links).
+R5  serious   The drain stopped on ``lane_ready`` at any       Blocks of 8 columns are read whole and started   ``starve`` and the latency
+              column. A credit gap split a block, breaking     only while ``lane_ready`` is high. The lane's    assertions in the RTL
+              either the 40-cycle bound or the word order.     reserve covers the words in flight plus one
+                                                               more block.
+R6  minor     Two dead beams in one beam column drop two       ``stat_carry_drop[3:0]`` carries the number of   ``deadbeams``
+              levels in one cycle, which a one-bit pulse       levels dropped in the cycle.
+              undercounts.
+R7  minor     With ``SCAN_LINES`` at 6 and beam rows           A lane keeps 8 beam rows and 1,024 beams         first synthesis
+              following it, eight lanes serve 6,144 beams.     whatever ``SCAN_LINES`` is. Only 8 is designed   (:doc:`spec`, Size)
+                                                               (:doc:`spec`, Size).
+==  ========  ===============================================  ===============================================  ==========================
 
 Second review
 -------------
 
-=====  ========  ===============================================  ===============================================  ==========================
-id     severity  failing case                                     fix                                              test or run
-=====  ========  ===============================================  ===============================================  ==========================
-S1     serious   A link reset while the lane is idle clears the   Each link reset is synchronized on the free      ``linkreset``
-                 FIFO read pointer on ``clk_tx``, but the write   ``clk_core`` branch and opens the lane's gate.
-                 pointer sits on the stopped gated clock, so old  The read side stays in reset until the write
-                 words are sent once credits return.              side has cleared.
-S2     serious   With coverage 255 and gain 1.5 the level         The residual is bounded to half a level step.    ``saturate``; model
-                 saturates and the residual grows by 127.5 a      On saturation it is set to +8 (:doc:`spec`,      self-test
-                 pixel, so the following empty pixels are         Dose path).
-                 exposed.
-S3     serious   A link reset in mid-traffic resumes inside a     After a link reset the lane discards and counts  ``linkreset``
-                 block, so the receiver takes the third plane     words until the first block of the next stripe
-                 for the first and loses the beam groups.         (``col_sos`` is passed to the lane).
-S4     serious   An asynchronously asserted reset reaches         Reset assertion is synchronized too. The 2:1     ``gates`` (configuration
-                 synchronous resets and gate enables unaligned,   crossing uses a four-phase handshake whose       reset during a register
-                 so a register write can be taken with address    request is one flip-flop. Minimum reset pulse    write)
-                 and data cleared.                                16 cycles (:doc:`interface`, Resets).
-S5     serious   A pixel meeting dead beams in two successive     The carried level is added first, saturating at  ``deadbeams``; model
-                 passes has no defined result, and one reading    15, then the dead flag is applied to the sum     self-test
-                 loses dose without a count.                      (:doc:`spec`, Dead-beam redistribution).
-S6     minor     Credits returned in the first cycles after a     The credit input passes three flip-flops         ``linkreset``
-                 link reset are lost while the sender's reset     without reset before it is counted, and the PHY
-                 synchronizer is still asserted.                  keeps it low during reset.
-=====  ========  ===============================================  ===============================================  ==========================
+==  ========  ===============================================  ===============================================  ==========================
+id  severity  failing case                                     fix                                              test or run
+==  ========  ===============================================  ===============================================  ==========================
+S1  serious   A link reset while the lane is idle clears the   Each link reset is synchronized on the free      ``linkreset``
+              FIFO read pointer on ``clk_tx``, but the write   ``clk_core`` branch and opens the lane's gate.
+              pointer sits on the stopped gated clock, so old  The read side stays in reset until the write
+              words are sent once credits return.              side has cleared.
+S2  serious   With coverage 255 and gain 1.5 the level         The residual is bounded to half a level step.    ``saturate`` and the model
+              saturates and the residual grows by 127.5 a      On saturation it is set to +8 (:doc:`spec`,      self-test
+              pixel, so the following empty pixels are         Dose path).
+              exposed.
+S3  serious   A link reset in mid-traffic resumes inside a     After a link reset the lane discards and counts  ``linkreset``
+              block, so the receiver takes the third plane     words until the first block of the next stripe
+              for the first and loses the beam groups.         (``col_sos`` is passed to the lane).
+S4  serious   An asynchronously asserted reset reaches         Reset assertion is synchronized too. The 2:1     ``gates`` (configuration
+              synchronous resets and gate enables unaligned,   crossing uses a four-phase handshake whose       reset during a register
+              so a register write can be taken with address    request is one flip-flop. Minimum reset pulse    write)
+              and data cleared.                                16 cycles (:doc:`interface`, Resets).
+S5  serious   A pixel meeting dead beams in two successive     The carried level is added first, saturating at  ``deadbeams`` and the
+              passes has no defined result, and one reading    15, then the dead flag is applied to the sum     model self-test
+              loses dose without a count.                      (:doc:`spec`, Dead-beam redistribution).
+S6  minor     Credits returned in the first cycles after a     The credit input passes three flip-flops         ``linkreset``
+              link reset are lost while the sender's reset     without reset before it is counted, and the PHY
+              synchronizer is still asserted.                  keeps it low during reset.
+==  ========  ===============================================  ===============================================  ==========================
 
 Layout closure
 --------------
 
-Faults found while the layouts were closed, each with the case that showed it.
+These faults were found while the layouts were closed, and each is given with the case that showed it.
 
-=====  ========  ===============================================  ===============================================  ==========================
-id     severity  failing case                                     fix                                              test or run
-=====  ========  ===============================================  ===============================================  ==========================
-L1     serious   Routed against the kit's register-file view,     The top reads the kit's view, and M5 is blocked  sign-off routing and LVS
-                 the router dropped vias from M5 onto pins that   over the first 0.1 um of every SRAM and          of run top-19 and of the
-                 lie within 48 nm of an M4 supply stripe, and     register file, so each pin is reached along its  run of record
-                 the vias' M4 enclosure reached the stripe: 313   own M4 track (:doc:`floorplan`, Macro
-                 markers on one register file alone, about 2,200  outlines).
-                 at the top (run top-02). An altered copy of the
-                 view left 2,193 markers and an LVS short
-                 against the kit's view (signoff-top-02).
-L2     serious   clk_core skew across the block 121 ps at SS      A first ECO session balances the lanes' clock    ``check-clocks-top`` on
-                 against 100 ps (top-16). The tree stage          pins, the root gates and the register leaves on  top-21 and on the run of
-                 balanced the gated subtrees, the lanes against   the extracted wires.                             record
-                 their tile buffers and single leaves on the
-                 placement's estimates, which missed by 30 to 60
-                 ps once routed.
-L3     minor     The flat check counted the input budgets from    The flat check counts every port budget from     ``check-flat-top``
-                 the mean register of the whole block, a lane     the register pin that the top's constraints
-                 flip-flop, and read one ingress input 5.5 ps     resolve (:doc:`constraints`, Port budgets of
-                 short that sign-off passed (top-16).             the top).
-L4     serious   The kit's scan flops keep an unconditional hold  The shift constraints of both levels cut the     ``check-capture-lane``,
-                 check on D, so the shift mode repaired hold on   hold check to the scan flops' D pins, and a      ``check-capture-top``,
-                 functional paths that capture nothing there      check proves for every such pin that SE is 1     ``check-capture-bad``,
-                 (ingress inputs, top-11 to top-16), and the      and the next state ignores D.                    ``check-flat-top``
-                 flat check missed shift hold by 38.6 ps at the
-                 lanes' synchronizer first stages.
-L5     minor     The flat check's copy of the lane's exceptions   A generator writes the per-instance exceptions   ``check-exceptions-bad``
-                 was written by hand and could drift from the     from the lane's constraints at every run and
-                 lane's constraints.                              stops on a constraint it has no rule for.
-=====  ========  ===============================================  ===============================================  ==========================
+==  ========  ===============================================  ===============================================  ========================
+id  severity  failing case                                     fix                                              test or run
+==  ========  ===============================================  ===============================================  ========================
+L1  serious   Routed against the kit's register-file view,     The top reads the kit's view, and M5 is blocked  sign-off routing and LVS
+              the router dropped vias from M5 onto pins that   over the first 0.1 um of every SRAM and          of run top-19 and of the
+              lie within 48 nm of an M4 supply stripe, and     register file, so each pin is reached along its  run of record
+              the vias' M4 enclosure reached the stripe. This  own M4 track (:doc:`floorplan`, Macro
+              left 313 markers on one register file alone and  outlines).
+              about 2,200 at the top (run top-02). An altered
+              copy of the view left 2,193 markers and an LVS
+              short against the kit's view (signoff-top-02).
+L2  serious   clk_core skew across the block 121 ps at SS      A first ECO session balances the lanes' clock    ``check-clocks-top`` on
+              against 100 ps (top-16). The tree stage          pins, the root gates and the register leaves on  top-21 and on the run of
+              balanced the gated subtrees, the lanes against   the extracted wires.                             record
+              their tile buffers and single leaves on the
+              placement's estimates, which missed by 30 to 60
+              ps once routed.
+L3  minor     The flat check counted the input budgets from    The flat check counts every port budget from     ``check-flat-top``
+              the mean register of the whole block, a lane     the register pin that the top's constraints
+              flip-flop, and read one ingress input 5.5 ps     resolve (:doc:`constraints`, Port budgets of
+              short that sign-off passed (top-16).             the top).
+L4  serious   The kit's scan flops keep an unconditional hold  The shift constraints of both levels cut the     ``check-capture-lane``,
+              check on D, so the shift mode repaired hold on   hold check to the scan flops' D pins, and a      ``check-capture-top``,
+              functional paths that capture nothing there      check proves for every such pin that SE is 1     ``check-capture-bad``,
+              (ingress inputs, top-11 to top-16), and the      and the next state ignores D.                    ``check-flat-top``
+              flat check missed shift hold by 38.6 ps at the
+              lanes' synchronizer first stages.
+L5  minor     The flat check's copy of the lane's exceptions   A generator writes the per-instance exceptions   ``check-exceptions-bad``
+              was written by hand and could drift from the     from the lane's constraints at every run and
+              lane's constraints.                              stops on a constraint it has no rule for.
+==  ========  ===============================================  ===============================================  ========================

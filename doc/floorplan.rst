@@ -15,7 +15,7 @@ Macro outlines
 macro                    outline (um)        pins
 =======================  ==================  =====================================================
 ``bsf_lane``             86.400 x 62.640     column and control pins on the spine edge, link pins on
-                                             the opposite edge, both on M5; supplies on M6 every 5.4 um
+                                             the opposite edge, both on M5, supplies on M6 every 5.4 um
 ``fakeram_256x64``       16.720 x 42.000     all signal pins on one side edge (M4), supplies on M4
 ``fakeregfile_128x64``   8.360 x 33.600      all signal pins on one side edge (M4), supplies on M4
 =======================  ==================  =====================================================
@@ -183,56 +183,54 @@ The SRAM clock pins on ``clk_core`` are taken off before the trees are built and
 
 The divider is clocked from the output of the ``clk_core`` mux, ahead of the tree, and drives the ``clk_cfg`` root buffer through an inverter of its own, so that ``clk_cfg`` starts about where the root gates do. The tree builder carries ``clk_core`` through the divider and balances the ``clk_cfg`` registers with the ``clk_core`` ones, and a delay cell at the ``clk_cfg`` mux trims what is left to within half a cell. Because the divider changes a tree's latency before the registers that read ``cfg_phase``, its data loads and the next flip-flop of its scan chain hang behind a chain of buffers as long as that latency. ``clk_cfg_out`` leaves on a branch of its own, delayed to 50 ps after the mean of the ``clk_cfg`` registers, so that the AXI master sees the clock when the AXI slave does and the port changes after the registers' clock in the shift mode.
 
-In the shift mode ``clk_scan`` bypasses the divider and the transmit ports. Delay cells on the scan inputs of the ``clk_cfg`` mux bring the ``clk_cfg`` registers back to the ``clk_core`` ones, and those on each transmit mux bring the lane's ``clk_tx`` pin to its ``clk_core`` pin, as the lane's own shift mode has them. They are placed in a stage of their own, on global routes and at FF, where the lanes keep the least hold (13.6 ps); on placement estimates the ``clk_scan`` wires to the far muxes read up to 130 ps slower than they routed, and the lanes' crossings missed hold once flat (runs ``top-10`` to ``top-14``). The routing stage keeps the ``clk_scan`` wires from repair, which the functional mode, holding ``clk_scan`` at 0, would buffer as data.
+In the shift mode ``clk_scan`` bypasses the divider and the transmit ports. Delay cells on the scan inputs of the ``clk_cfg`` mux bring the ``clk_cfg`` registers back to the ``clk_core`` ones, and those on each transmit mux bring the lane's ``clk_tx`` pin to its ``clk_core`` pin, as the lane's own shift mode has them. They are placed in a stage of their own, on global routes and at FF, where the lanes keep the least hold (13.6 ps). On placement estimates the ``clk_scan`` wires to the far muxes read up to 130 ps slower than they routed, and the lanes' crossings missed hold once flat (runs ``top-10`` to ``top-14``). The routing stage keeps the ``clk_scan`` wires from repair, which the functional mode, holding ``clk_scan`` at 0, would buffer as data.
 
-The tree builder balances the gated branches only coarsely: the ingress and register leaves ended 60 to 100 ps ahead of the tile buffers', which it balances to the lanes. Every ``clk_core`` leaf that drives registers only and lies more than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf buffer (119 of 257 leaves on run ``top-13``), because the ingress inputs' budgets count from the block's mean register.
+The tree builder balances the gated branches only coarsely. The ingress and register leaves ended 60 to 100 ps ahead of the tile buffers', which it balances to the lanes. Every ``clk_core`` leaf that drives registers only and lies more than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf buffer (119 of 257 leaves on run ``top-13``), because the ingress inputs' budgets count from the block's mean register.
 
-The scan chains are stitched by place before the trees exist and again once they are built: between two lockup latches, leaf by leaf, each leaf's flip-flops in a short path. A scan connection between two leaves pays hold buffers for the skew and for the derates of both branches, and there are a quarter as many such hops after the second stitch. No synchronizer's first stage is left ahead of a lockup latch, and each leaf buffer of the scan enable is a BUFx4, because a BUFx2 drives its 24 scan enables at 330 ps of slew at SS.
+The scan chains are stitched by place before the trees exist and again once they are built. The second stitch runs leaf by leaf between two lockup latches, with each leaf's flip-flops in a short path. A scan connection between two leaves pays hold buffers for the skew and for the derates of both branches, and there are a quarter as many such hops after the second stitch. No synchronizer's first stage is left ahead of a lockup latch, and each leaf buffer of the scan enable is a BUFx4, because a BUFx2 drives its 24 scan enables at 330 ps of slew at SS.
 
-The routed top of run ``top-07`` (whose trees run ``top-08`` keeps) had these arrivals, late edges with the 5% derates and extracted wires. The table has not been measured again since the leaves were balanced; the clock tree check gives the figures of run ``top-16`` (562 ps of insertion at the lanes' flip-flops and 121.0 ps of skew across the block at SS, without derates, early edges against late ones):
+The routed top of run ``top-07`` (whose trees run ``top-08`` keeps) had the arrivals below, on late edges with the 5% derates and extracted wires.
 
-============================================  ==============  ==============
-clock, sinks                                  SS (ps)         FF (ps)
-============================================  ==============  ==============
-``clk_core``, the top's registers             510 to 607      305 to 351
-``clk_core``, lane pins                       359 to 381      210 to 236
-``clk_core``, lane flip-flops (pin and the    520 to 581
-lane's own 161 to 200 ps)
-``clk_core``, tile SRAM clocks, mean lead     59              38
-on their branch's registers
-``clk_core``, register file read clocks,      61              37
-mean lead
-``clk_cfg``, registers                        547 to 558      309 to 316
-``clk_cfg``, register file write clocks       577 to 591      333 to 348
-``clk_cfg_out`` at its port                   859             427
-``clk_tx<i>``, lane pins                      96 to 100       57 to 58
-============================================  ==============  ==============
+==============================================================================  ==========  ==========
+clock, sinks                                                                    SS (ps)     FF (ps)
+==============================================================================  ==========  ==========
+``clk_core``, the top's registers                                               510 to 607  305 to 351
+``clk_core``, lane pins                                                         359 to 381  210 to 236
+``clk_core``, lane flip-flops (pin and the lane's own 161 to 200 ps)            520 to 581
+``clk_core``, tile SRAM clocks, mean lead on their branch's registers           59          38
+``clk_core``, register file read clocks, mean lead                              61          37
+``clk_cfg``, registers                                                          547 to 558  309 to 316
+``clk_cfg``, register file write clocks                                         577 to 591  333 to 348
+``clk_cfg_out`` at its port                                                     859         427
+``clk_tx<i>``, lane pins                                                        96 to 100   57 to 58
+==============================================================================  ==========  ==========
 
-``clk_core`` thus reaches the lanes' flip-flops within 600 ps at SS, and every ``clk_core`` register of the block within 97 ps of each other, the derates included. ``clk_cfg`` ends within 700 ps, about 10 ps after the mean of the ``clk_core`` registers. Each ``clk_tx`` reaches the lane's flip-flops within 210 ps, with the lane's own skew of 23 ps. The tree is built to a skew of 40 ps, because the ingress registers feed every tile buffer directly, and a far column whose branch ends later pays for it in hold buffers on write data inputs that also end the tile buffers' longest paths. The delay cells ahead of ``clk_cfg_out`` were aimed at 50 ps after the ``clk_cfg`` registers on estimated wires and load out slower once the port's wire is extracted, which the AXI budgets, counted from that pin, allow.
+In this run ``clk_core`` reaches the lanes' flip-flops within 600 ps at SS, and every ``clk_core`` register of the block within 97 ps of each other, the derates included. ``clk_cfg`` ends within 700 ps, about 10 ps after the mean of the ``clk_core`` registers. Each ``clk_tx`` reaches the lane's flip-flops within 210 ps, with the lane's own skew of 23 ps. The tree is built to a skew of 40 ps, because the ingress registers feed every tile buffer directly, and a far column whose branch ends later pays for it in hold buffers on write data inputs that also end the tile buffers' longest paths. The delay cells ahead of ``clk_cfg_out`` were aimed at 50 ps after the ``clk_cfg`` registers on estimated wires and come out slower once the port's wire is extracted, which the AXI budgets, counted from that pin, allow.
+
+The table has not been measured again since the leaves were balanced. For run ``top-16`` the clock tree check gives 562 ps of insertion at the lanes' flip-flops and 121.0 ps of skew across the block at SS, without derates, early edges against late ones.
 
 Checks
 ------
 
 The floorplan was checked with its power grid, and again after placement by the flow, on the lane views above and the top's first synthesis (28,708 cells after repair, 4,678 flip-flops).
 
-==================================================  ======================================================
-check                                               result
-==================================================  ======================================================
-macros inside the die, on the 1 nm grid, fixed      40 of 40
-macros overlapping                                  none
-orientations                                        lanes R0 north and MX south; SRAMs MY and R0 north,
-                                                    R180 and MX south
-channels between lanes                              11.664 um, all six
-spine channels                                      23.716 and 23.726 um
-pins on their edge                                  785 west, 272 north, 272 south, none misplaced
-supply vias onto each macro, each net               at least 44 (register files) and 180 (lanes)
-grid connectivity, VDD and VSS                      all shapes connected
-supply pins                                         120 VDD and 96 VSS, on M9 under the pads
-cells in the plain channels or within 0.540 um of   none
-a macro
-cell area after placement and repair                3,865 um2: 2,249 in the spine channels, 686 in the
-                                                    spine middle, 428 along the lanes' spine edges, 346 in
-                                                    the west strip, 156 in the edge strips
-early sign-off run on the placed top                taps, constraints and exceptions pass (partial, the
-                                                    best verdict of an early run)
-==================================================  ======================================================
+=============================================================  ======================================================
+check                                                          result
+=============================================================  ======================================================
+macros inside the die, on the 1 nm grid, fixed                 40 of 40
+macros overlapping                                             none
+orientations                                                   lanes R0 north and MX south. SRAMs MY and R0 north,
+                                                               R180 and MX south
+channels between lanes                                         11.664 um, all six
+spine channels                                                 23.716 and 23.726 um
+pins on their edge                                             785 west, 272 north, 272 south, none misplaced
+supply vias onto each macro, each net                          at least 44 (register files) and 180 (lanes)
+grid connectivity, VDD and VSS                                 all shapes connected
+supply pins                                                    120 VDD and 96 VSS, on M9 under the pads
+cells in the plain channels or within 0.540 um of a macro      none
+cell area after placement and repair                           3,865 um2: 2,249 in the spine channels, 686 in the
+                                                               spine middle, 428 along the lanes' spine edges, 346 in
+                                                               the west strip, 156 in the edge strips
+early sign-off run on the placed top                           taps, constraints and exceptions pass (partial, the
+                                                               best verdict of an early run)
+=============================================================  ======================================================

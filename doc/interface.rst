@@ -1,7 +1,7 @@
 Interface
 =========
 
-Ystad-BSF is seen from outside through five groups of ports: the ingress stream, the AXI4-Lite configuration port, eight transmit links, the test ports, and the clocks and resets. This page gives every port, register and ordering rule that a testbench or an integrator needs. The data path itself is specified in :doc:`spec`.
+Ystad-BSF has five groups of ports: the ingress stream, the AXI4-Lite configuration port, eight transmit links, the test ports, and the clocks and resets. The data path behind them is specified in :doc:`spec`.
 
 Ports of ``bsf_top``
 --------------------
@@ -72,30 +72,28 @@ Each figure is both the minimum and the maximum delay. In the shift mode every p
 Ingress stream
 --------------
 
-A beat is transferred on a rising edge of ``clk_core`` at which ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is driven by a register, so the source sees it one cycle ahead of the edge that uses it. The source must hold a beat and keep ``in_valid`` high until it is taken.
+A beat is transferred on a rising edge of ``clk_core`` at which ``in_valid`` and ``in_ready`` are both high. ``in_ready`` is driven by a register, so the source sees it one cycle ahead of the edge that uses it. The source must hold a beat and keep ``in_valid`` high until it is taken. With every enabled lane's link keeping up, ``in_ready`` stays high and the block accepts one beat every cycle (64 pixels a cycle).
 
 A tile is up to 256 beats for the same position and pass. Its first beat is the first one after reset or after the beat that ended the previous tile. ``in_pass`` and ``in_sos`` are read on the first beat only. ``in_sos`` is set on the first tile of a stripe, which must have pass 0.
 
-======================================  ==========================================================================
-input                                   outcome
-======================================  ==========================================================================
-256 beats, ``in_last`` on the last      a normal tile
-``in_last`` on beat k < 256             a short tile: columns k to 255 are sent as zero coverage, and the
-                                        malformed count is raised by one
-no ``in_last`` on beat 256              the tile ends at beat 256; the beats that follow, up to and including the
-                                        next one with ``in_last``, are accepted and discarded, and the malformed
-                                        count is raised by one
-``in_pass`` not below the pass count    the pass is taken as P - 1 (the last pass) for every purpose: beam
-                                        mapping, stored residual and carry-over queue
-``in_sos`` on a tile of pass other      the tile keeps its pass, and the stripe start still clears every stored
-than 0                                  residual and the carry-over queue
-======================================  ==========================================================================
+The enable of each lane is sampled on the first beat of a tile and holds for the whole tile. A disabled lane's slice of each beat is discarded, and that lane never holds ``in_ready`` low. With all lanes disabled the stream is accepted and discarded. ``in_ready`` is low while the core reset is applied.
+
+==========================================  ==========================================================================
+input                                       outcome
+==========================================  ==========================================================================
+256 beats, ``in_last`` on the last          a normal tile
+``in_last`` on beat k < 256                 a short tile. Columns k to 255 are sent as zero coverage, and the
+                                            malformed count is raised by one.
+no ``in_last`` on beat 256                  the tile ends at beat 256. The beats that follow, up to and including
+                                            the next one with ``in_last``, are accepted and discarded, and the
+                                            malformed count is raised by one.
+``in_pass`` not below the pass count        the pass is taken as P - 1 (the last pass) for every purpose: beam
+                                            mapping, stored residual and carry-over queue
+``in_sos`` on a tile of pass other than 0   the tile keeps its pass, and the stripe start still clears every
+                                            stored residual and the carry-over queue
+==========================================  ==========================================================================
 
 Beats are counted from 1, so ``in_last`` on beat k means that k columns were received. The beats discarded after a long tile start no tile, and their ``in_pass`` and ``in_sos`` are ignored. The padded columns of a short tile pass through the dose path and the dead-beam logic like any other pixel. ``TILES`` counts every tile started, including tiles that no lane takes.
-
-With every enabled lane's link keeping up, ``in_ready`` stays high and the block accepts one beat every cycle (64 pixels a cycle).
-
-The enable of each lane is sampled on the first beat of a tile and holds for the whole tile. A disabled lane's slice of each beat is discarded, and that lane never holds ``in_ready`` low. With all lanes disabled the stream is accepted and discarded. ``in_ready`` is low while the core reset is applied.
 
 Transmit links
 --------------
@@ -116,13 +114,13 @@ For every tile a lane sends 128 words, four for each block of 8 columns, blocks 
 Configuration port
 ------------------
 
-The configuration port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data. Addresses are word aligned (bits 1 and 0 are ignored). The slave serves one access at a time: once it has taken an address, no other address is taken until the response has been accepted. When a complete write (address and data) and a read are both waiting, the write is served first. A write is completed (``axi_bvalid`` raised) only after its effect is visible to a later read.
+The configuration port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data. Addresses are word aligned (bits 1 and 0 are ignored). The slave serves one access at a time. Once it has taken an address, no other address is taken until the response has been accepted. When a complete write (address and data) and a read are both waiting, the write is served first. A write is completed (``axi_bvalid`` raised) only after its effect is visible to a later read.
 
 =============  ================  ==========================================================
 response       ``*resp``         when
 =============  ================  ==========================================================
 OKAY           0                 the access was done
-SLVERR         2                 refused: see the rules for registers and calibration below
+SLVERR         2                 refused under the register and calibration rules below
 DECERR         3                 no register or table at the address
 =============  ================  ==========================================================
 
@@ -136,8 +134,8 @@ address       name                   type   reset   fields
 ============  =====================  =====  ======  ==============================================================
 ``0x0000``    ``ID``                 RO     —       ``0x42534601``
 ``0x0004``    ``CTRL``               RW     0       [7:0] lane enable, bit i for lane i
-``0x0008``    ``FORMAT``             RW     0       [2:0] pass count minus one (P - 1); [11:8] SHIFT
-``0x000C``    ``STATUS``             RO     0       [7:0] lane busy; [15:8] tile pending; [16] ingress holds a beat
+``0x0008``    ``FORMAT``             RW     0       [2:0] pass count minus one (P - 1), [11:8] SHIFT
+``0x000C``    ``STATUS``             RO     0       [7:0] lane busy, [15:8] tile pending, [16] ingress holds a beat
 ``0x0010``    ``TILES``              RC     0       tiles started by the ingress
 ``0x0014``    ``MALFORMED``          RC     0       malformed tiles
 ``0x0020``    ``CARRY_DROP<i>``      RC     0       dose levels dropped by lane i (address 0x0020 + 4i)
@@ -177,7 +175,7 @@ write and read of one entry offered together         the write is served first, 
 write with some ``axi_wstrb`` bits low               only the enabled bytes change
 ===================================================  =====================================================
 
-The lane state is sampled when the access starts: for a write by the slave on ``clk_cfg``, for a read on the core side when the request arrives. An access takes about five ``clk_cfg`` cycles, and the slave raises its ready outputs from registers. Because the enable of a disabled lane can only be set by a later AXI write, a lane that is disabled and idle at that moment stays so until the access completes. A readback goes through the core-side read port of the lane's macros, and the pending access opens that lane's clock gate until the data has been taken.
+The lane state is sampled when the access starts, by the slave on ``clk_cfg`` for a write and on the core side when the request arrives for a read. An access takes about five ``clk_cfg`` cycles, and the slave raises its ready outputs from registers. Because the enable of a disabled lane can only be set by a later AXI write, a lane that is disabled and idle at that moment stays so until the access completes. A readback goes through the core-side read port of the lane's macros, and the pending access opens that lane's clock gate until the data has been taken.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -187,13 +185,14 @@ case                                                        outcome
 ==========================================================  ====================================================
 two AXI channels on one register                            the write first, then the read, which sees it
 write to ``CTRL`` clearing an enable in mid-tile            the lane finishes every tile it has started, then
-                                                            goes idle; calibration access waits for idle
+                                                            goes idle. Calibration access waits for idle.
 counter increment in the cycle of its clear                 the counter takes the increment
-register write meeting the start of the core reset          either done or not done; the response is SLVERR
-                                                            if the reset is seen first, else OKAY
-access meeting the start of the configuration reset         abandoned; no response is sent, and the AXI master
-                                                            must be reset with the slave
-calibration write meeting a tile for a disabled lane        no conflict: a disabled lane's slice is discarded
+register write meeting the start of the core reset          either done or not done. The response is SLVERR
+                                                            if the reset is seen first, else OKAY.
+access meeting the start of the configuration reset         abandoned. No response is sent, and the AXI master
+                                                            must be reset with the slave.
+calibration write meeting a tile for a disabled lane        no conflict, because a disabled lane's slice is
+                                                            discarded
 ==========================================================  ====================================================
 
 Resets
@@ -204,13 +203,13 @@ Each reset port is taken through a two-stage synchronizer in its own domain. Ass
 ====================  =========================================================================================
 reset alone           effect
 ====================  =========================================================================================
-``rst_clk_n``         ``clk_cfg`` and ``clk_cfg_out`` stop low; the configuration side holds its state, and the
+``rst_clk_n``         ``clk_cfg`` and ``clk_cfg_out`` stop low. The configuration side holds its state, and the
                       data path runs on. Applied only while the PLL is not locked, and released before
                       ``rst_cfg_n``.
 ``rst_core_n``        clears the ingress, tile buffer state, calibration read side, registers (every lane is
                       disabled), every lane's core logic and every transmit FIFO on both sides. ``in_ready`` is
                       low. Register accesses and calibration reads complete with SLVERR (from at most two core
-                      cycles after the synchronized reset asserts), calibration writes still complete. The links
+                      cycles after the synchronized reset asserts), and calibration writes still complete. The links
                       stop at a word boundary, after at most three words that were already in the FIFO, and
                       keep their credit counts. The tile in progress is cut on every link, so the system must
                       restart the stripe.

@@ -19,7 +19,7 @@ The dose path works on each line separately. For pixel value x and gain g of the
 
     v = (x · g + 1024) >> 11,     0 ≤ v ≤ 510.
 
-Requantization maps v to one of 16 levels, level n standing for coverage 17n, so level 15 is full coverage (255). The residual e of the previous pixel on the line (−8 to +8) is added before rounding:
+Requantization maps v to one of 16 levels, level n standing for coverage 17n, so level 15 is full coverage (255). The residual e of the previous pixel on the line (−8 to +8) is added before rounding::
 
     t = v + e,
     n = floor((t + 8) / 17).
@@ -52,11 +52,11 @@ unit                   level  function
 =====================  =====  ====================================================================================
 ``bsf_ingress``        top    valid/ready stream with a registered ``in_ready`` and a skid buffer, tile framing,
                               one 64-bit slice to each lane's tile buffer
-``bsf_tile_buffer``    top    eight copies; ping-pong of two 256x64 SRAMs, one bank filled while the other is
-                              drained one column a cycle, in blocks of 8 columns
-``bsf_cal_store``      top    eight copies; two 128x64 two-clock register files, written on ``clk_cfg`` and read
-                              on ``clk_core``. Word k of macro m holds rows 4m to 4m+3 of beam column k, row 4m+q
-                              in bits 16q+15 to 16q
+``bsf_tile_buffer``    top    eight copies, each a ping-pong of two 256x64 SRAMs, one bank filled while the
+                              other is drained one column a cycle, in blocks of 8 columns
+``bsf_cal_store``      top    eight copies, each of two 128x64 two-clock register files, written on ``clk_cfg``
+                              and read on ``clk_core``. Word k of macro m holds rows 4m to 4m+3 of beam column k,
+                              row 4m+q in bits 16q+15 to 16q
 ``bsf_axi_slave``      top    AXI4-Lite slave on ``clk_cfg``
 ``bsf_regs``           top    registers and counters on ``clk_core``, reached over the synchronous 2:1 crossing
 ``bsf_clock_reset``    top    clock divider, scan clock muxes, root clock gates, reset synchronizers
@@ -73,18 +73,18 @@ SRAMs, clock gates, clock muxes and synchronizers are used only through the wrap
 
 Every unit has a fixed latency, and the lane never stalls inside. The top starts reading an 8-column block only while ``lane_ready`` is high and then reads the whole block, so back-pressure never splits a block. The lane keeps ``lane_ready`` high only while its FIFO has room for every word still in flight plus one more block.
 
-==========================================  =======  =====
-stage                                       plan     RTL
-==========================================  =======  =====
-SRAM read                                   2        1
-top output register                         1        1
-lane input register                         1        1
-dose path                                   3        3
-dead-beam redistribution                    2        2
-corner turn                                 up to 16 15
-bit-plane packing and FIFO write            up to 6  4
-total, tile buffer read to FIFO write       31       27
-==========================================  =======  =====
+==========================================  ========  =====
+stage                                       plan      RTL
+==========================================  ========  =====
+SRAM read                                   2         1
+top output register                         1         1
+lane input register                         1         1
+dose path                                   3         3
+dead-beam redistribution                    2         2
+corner turn                                 up to 16  15
+bit-plane packing and FIFO write            up to 6   4
+total, tile buffer read to FIFO write       31        27
+==========================================  ========  =====
 
 The RTL takes the column registers straight from the SRAM and register-file outputs, one register fewer than the plan, because that register would have put the top's eight scan chains 44% above the lane's (see `Scan`_).
 
@@ -154,10 +154,10 @@ reset ports into their domains                two-stage synchronizer (``bsf_sync
 FIFO write pointer into ``clk_tx``            Gray code, two-stage synchronizer
 FIFO read pointer into ``clk_core``           Gray code, two-stage synchronizer
 FIFO words into ``clk_tx``                    held in storage, read only behind the synchronized write pointer
-FIFO write-side reset state into ``clk_tx``   two-stage synchronizer; holds the read side in reset until the
+FIFO write-side reset state into ``clk_tx``   two-stage synchronizer, which holds the read side in reset until the
                                               write side has cleared
-``clk_core`` and ``clk_cfg``                  synchronous, timed; requests use a four-phase handshake whose request
-                                              is one flip-flop, so a reset can never start a request
+``clk_core`` and ``clk_cfg``                  synchronous and timed. Requests use a four-phase handshake whose
+                                              request is one flip-flop, so a reset can never start a request
 ============================================  ======================================================================
 
 Modes
@@ -176,16 +176,22 @@ Clock gating
 Idle power must stay within 15% of full-load standard-cell power, because the writer spends a third of its time in stage turnaround and the column's rack has a fixed thermal budget. Idle means clocks running at their roots, no tiles, and links sending idle. The clocks are therefore gated near their roots, in the clock strip on the west edge.
 
 =====================  ===========  ========================================================================
-gate                   clock        open while
+gate                   clock        open while any of these holds
 =====================  ===========  ========================================================================
-lane i (eight)         clk_core     a tile for lane i is being received, held or read out; the lane is busy;
-                                    a calibration access to lane i is pending; the lane's enable has just
-                                    changed; the core reset or lane i's link reset is applied, or was
-                                    released less than 16 cycles ago; and for four cycles after any of these
-ingress                clk_core     ``in_ready`` is high; the ingress holds a beat; the core reset is
-                                    applied or was released less than 16 cycles ago
-calibration write      clk_cfg      a calibration write is in progress; the configuration reset is applied
-                                    or was released less than 16 cycles ago
+lane i (eight)         clk_core     - a tile for lane i is being received, held or read out
+                                    - the lane is busy
+                                    - a calibration access to lane i is pending
+                                    - the lane's enable has just changed
+                                    - the core reset or lane i's link reset is applied, or was released
+                                      less than 16 cycles ago
+
+                                    and for four cycles after any of them
+ingress                clk_core     - ``in_ready`` is high
+                                    - the ingress holds a beat
+                                    - the core reset is applied or was released less than 16 cycles ago
+calibration write      clk_cfg      - a calibration write is in progress
+                                    - the configuration reset is applied or was released less than 16
+                                      cycles ago
 =====================  ===========  ========================================================================
 
 Lane i's branch clocks its top-side logic (tile buffer, calibration read port, column registers) and the lane's ``clk_core`` pin, so the column interface stays within one gated branch. Registers, synchronizers, status counters and the flow logic stay on the free branch. Status from a lane is counted only in cycles in which its gate is open. In the shift mode every gate is held open by its test enable (``scan_mode``). In each lane the FIFO storage is on ``clk_core``, so when the lane idles only the FIFO read side, the credit logic and the sender's control flip-flops toggle on ``clk_tx``, and the sender's data register is loaded only when a word is sent.
