@@ -185,7 +185,13 @@ The divider is clocked from the output of the ``clk_core`` mux, ahead of the tre
 
 In the shift mode ``clk_scan`` bypasses the divider and the transmit ports. Delay cells on the scan inputs of the ``clk_cfg`` mux bring the ``clk_cfg`` registers back to the ``clk_core`` ones, and those on each transmit mux bring the lane's ``clk_tx`` pin to its ``clk_core`` pin, as the lane's own shift mode has them. They are placed in a stage of their own, on global routes and at FF, where the lanes keep the least hold (13.6 ps). On placement estimates the ``clk_scan`` wires to the far muxes read up to 130 ps slower than they routed, and the lanes' crossings missed hold once flat (runs ``top-10`` to ``top-14``). The routing stage keeps the ``clk_scan`` wires from repair, which the functional mode, holding ``clk_scan`` at 0, would buffer as data.
 
-The tree builder balances the gated branches only coarsely. The ingress and register leaves ended 60 to 100 ps ahead of the tile buffers', which it balances to the lanes. Every ``clk_core`` leaf that drives registers only and lies more than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf buffer (119 of 257 leaves on run ``top-13``), because the ingress inputs' budgets count from the block's mean register.
+The tree builder balances the gated branches only coarsely. The ingress and register leaves ended 60 to 100 ps ahead of the tile buffers', which it balances to the lanes. Every ``clk_core`` leaf that drives registers only and lies more than 10 ps ahead of the tile buffers' mean gets delay cells ahead of its leaf buffer (119 of 257 leaves on run ``top-13``), because the ingress inputs' budgets count from the block's mean register. The root mux takes ``clk_core`` on two inputs, and both hang on one leaf buffer, so that early and late edges take the same path into it.
+
+These placement-time balances rest on estimates that missed single gated subtrees by 30 to 60 ps and single leaves by up to 50 ps against the extracted wires (runs ``top-17`` to ``top-21``). The first session of the ECO therefore balances ``clk_core`` again on the routed and extracted top, in three steps, each routed and extracted before the next:
+
+1. A lane's ``clk_core`` pin gets a delay cell of about 20 ps for each 20 ps by which its tile buffer's registers lag the pin beyond the median lead of all lanes (192 ps at SS).
+2. Each root gate is hung on the root tree net that brings its branch to the median of the gates. A gate with a lane is timed by the lane's pin plus that lead, because a lane's flip-flops outnumber its tile buffer's thirteen to one.
+3. Each register leaf more than 15 ps off that median gains delay cells or loses those of the tree stage, about one for each 20 ps.
 
 The scan chains are stitched by place before the trees exist and again once they are built. The second stitch runs leaf by leaf between two lockup latches, with each leaf's flip-flops in a short path. A scan connection between two leaves pays hold buffers for the skew and for the derates of both branches, and there are a quarter as many such hops after the second stitch. No synchronizer's first stage is left ahead of a lockup latch, and each leaf buffer of the scan enable is a BUFx4, because a BUFx2 drives its 24 scan enables at 330 ps of slew at SS.
 
@@ -207,7 +213,7 @@ clock, sinks                                                                    
 
 In this run ``clk_core`` reaches the lanes' flip-flops within 600 ps at SS, and every ``clk_core`` register of the block within 97 ps of each other, the derates included. ``clk_cfg`` ends within 700 ps, about 10 ps after the mean of the ``clk_core`` registers. Each ``clk_tx`` reaches the lane's flip-flops within 210 ps, with the lane's own skew of 23 ps. The tree is built to a skew of 40 ps, because the ingress registers feed every tile buffer directly, and a far column whose branch ends later pays for it in hold buffers on write data inputs that also end the tile buffers' longest paths. The delay cells ahead of ``clk_cfg_out`` were aimed at 50 ps after the ``clk_cfg`` registers on estimated wires and come out slower once the port's wire is extracted, which the AXI budgets, counted from that pin, allow.
 
-The table has not been measured again since the leaves were balanced. For run ``top-16`` the clock tree check gives 562 ps of insertion at the lanes' flip-flops and 121.0 ps of skew across the block at SS, without derates, early edges against late ones.
+The table has not been measured again since the leaves were balanced. The clock tree check of :doc:`checks` gives the insertion at the lanes' flip-flops and the skew across the block for the run of record, without derates, early edges against late ones (README, Targets and results).
 
 Checks
 ------
