@@ -248,7 +248,7 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 
 # the whole sign-off of the routed lane
 lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
-	signoff run signoff/bsf_lane.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
+	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
 # every level from its sources to GDS, with its whole sign-off and the own checks; the lane goes
 # first because the top's run judges the lane's

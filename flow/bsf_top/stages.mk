@@ -91,4 +91,4 @@ doc/images/bsf_top.png: $(BUILD)/bsf_top/final.def flow/bsf_top/image.tcl
 
 # the whole sign-off of the routed top, once the lane has its own
 top-signoff: $(BUILD)/bsf_top/final.gds $(BUILD)/bsf_top/synth.v
-	signoff run signoff/bsf_top.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_full
+	signoff run signoff/bsf_top.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_full
