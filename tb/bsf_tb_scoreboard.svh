@@ -47,6 +47,9 @@
   // and last word. It must be sent on the third clk_tx edge after that write.
   localparam int WORDS_PER_BLOCK = 4;
   localparam int FIRST_WORD_CYCLES = 3 + 27 - 3;
+  // On a netlist the trees move the FIFO write against the link clock's edges, so a write this
+  // close to an edge may be taken on either side of it. A word late by a core cycle still misses.
+  localparam realtime EDGE_GUARD = 0.25;
   bit block_timing;
   longint tile_write_cycle [8];
   int blocks_timed;
@@ -74,7 +77,7 @@
     third_edge = tx_edge_time[lane][(tx_edges[lane] - 3) % 4];
     fourth_edge = tx_edge_time[lane][(tx_edges[lane] - 4) % 4];
     blocks_timed++;
-    if (!(third_edge > write_time && fourth_edge <= write_time))
+    if (!(third_edge + EDGE_GUARD > write_time && fourth_edge - EDGE_GUARD <= write_time))
       fail($sformatf("link %0d tile %0d block %0d: first word %0.3f ns after its FIFO write, not on the third clk_tx edge",
                      lane, tile, block, tx_edge_time[lane][(tx_edges[lane] - 1) % 4] - write_time));
   endtask
