@@ -264,8 +264,12 @@ class Lane:
                 lines.append(f"{indent}set {words[1]} {value}\n")
             elif name in EXCEPTION_COMMANDS:
                 if self.uses_boundary(joined):
-                    # the top bounds the path from its own port, which the lane's port exception would override
-                    if any(not self.uses_boundary(word) for word in words if word.startswith(("[", "$"))):
+                    # the top bounds the path from its own port, which the lane's port exception would override;
+                    # a bound from the lane's inputs to its inner pins starts, once flat, at the top's own startpoints
+                    from_word = words[words.index("-from") + 1] if "-from" in words[:-1] else ""
+                    bound_from_ports = name == "set_max_delay" and from_word and self.uses_boundary(from_word)
+                    inner_words = [word for word in words if word.startswith(("[", "$")) and not self.uses_boundary(word)]
+                    if inner_words and not bound_from_ports:
                         self.fail(line, "an exception names the lane's ports and its inner objects at once")
                     lines.append(f"{indent}# left to the top's own port constraints: {joined}\n")
                     continue
