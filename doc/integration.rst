@@ -17,11 +17,11 @@ clock            source              frequency   what the chip must do
 ``clk_scan``     test controller     100 MHz     hold it low in the functional mode
 ===============  ==================  ==========  =============================================================
 
-``clk_core`` enters on the west edge and reaches every register of the block through a scan mux and the root clock gates in the west strip. The block's own tree puts 562 ps of insertion at the lanes' flip-flops at SS (clock tree check, run ``top-16``), and the timing views carry that insertion as the clock tree path of the ``clk_core`` pin (see `Liberty`_). The ingress budgets count from a register of the block, so the chip's tree must bring the rasterizer's registers level with the block's registers or count the difference against the budgets. No further latency may be set on the pin.
+``clk_core`` enters on the west edge and reaches every register of the block through a scan mux and the root clock gates in the west strip. The block's own tree puts 546 ps of insertion at the lanes' flip-flops at SS (clock tree check, run of record ``record-01``), and the timing views carry that insertion as the clock tree path of the ``clk_core`` pin (see `Liberty`_). The ingress budgets count from a register of the block, so the chip's tree must bring the rasterizer's registers level with the block's registers or count the difference against the budgets. No further latency may be set on the pin.
 
 ``clk_cfg`` is made inside the block by dividing ``clk_core`` by two and has no input port. It is forwarded on ``clk_cfg_out``, whose branch is delayed so that the AXI master sees the clock about when the AXI slave does (:doc:`floorplan`, Clock structure). The AXI master must be clocked from ``clk_cfg_out``. Its budgets count from the clock at that pin, so the chip's own tree from the pin to the master's registers is part of the 750 ps. ``clk_cfg_out`` stops low while ``rst_clk_n`` is asserted and is not defined in the shift mode.
 
-Each ``clk_tx<i>`` comes from link i's PHY and clocks only lane i's sender and the read side of its transmit FIFO. It has no phase relation to ``clk_core`` or to the other links, and every path between them is a synchronized crossing inside the lane, so the transmit clocks are balanced neither with each other nor with the core. The link budgets count from ``clk_tx<i>`` at the block's pin, which is also where the PHY's own timing must count from. Inside the block each transmit clock has 222 ps of insertion and 31 ps of skew (run ``top-16``).
+Each ``clk_tx<i>`` comes from link i's PHY and clocks only lane i's sender and the read side of its transmit FIFO. It has no phase relation to ``clk_core`` or to the other links, and every path between them is a synchronized crossing inside the lane, so the transmit clocks are balanced neither with each other nor with the core. The link budgets count from ``clk_tx<i>`` at the block's pin, which is also where the PHY's own timing must count from. Inside the block each transmit clock has 195 ps of insertion and 29 ps of skew (run ``record-01``).
 
 ``clk_scan`` replaces every clock in the shift mode (see `Scan`_). The test controller must hold it low in the functional mode, where the constraints take it as 0.
 
@@ -131,18 +131,18 @@ In idle the eight lane gates and the calibration write gate are closed, because 
 - the AXI slave on ``clk_cfg``
 - in each lane on ``clk_tx``, the FIFO read side, the credit logic and the sender's control flip-flops. The sender's data register is loaded only when a word is sent.
 
-The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of run ``top-16`` and the lane under it. The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. Each measured row is taken from the last line of the ``ratio.txt`` named, which the check rewrites at every run.
+The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of the run of record ``record-01`` (``runs/record-01.rst``). The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. Each measured row is taken from the last line of the ``ratio.txt`` named, which the check rewrites at every run.
 
 ====================================  ==========  ============  ======  ==========================================
 level                                 idle (mW)   full load     ratio   source
                                                   (mW)
 ====================================  ==========  ============  ======  ==========================================
-lane (lane 0)                         0.146       10.722        1.4%    ``build/checks/power/bsf_lane/ratio.txt``
-whole block, top and eight lanes      5.824       110.718       5.3%    ``build/checks/power/bsf_top/ratio.txt``
-top's own logic (estimate)            4.655       24.943        18.7%   block less eight times lane 0
+lane (lane 0)                         0.146       10.721        1.4%    ``build/checks/power/bsf_lane/ratio.txt``
+whole block, top and eight lanes      5.806       110.553       5.3%    ``build/checks/power/bsf_top/ratio.txt``
+top's own logic (estimate)            4.638       24.785        18.7%   block less eight times lane 0
 ====================================  ==========  ============  ======  ==========================================
 
-The limit of 15% is judged on the lane and on the whole block, and both pass. The top's own row is not measured and is not judged. It assumes that every lane draws what lane 0 draws in the lane's check. By that estimate the top's own logic, whose ingress and free branch stay clocked in idle, draws about 80% of the block's idle power. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.270 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
+The limit of 15% is judged on the lane and on the whole block, and both pass. The top's own row is not measured and is not judged. It assumes that every lane draws what lane 0 draws in the lane's check. By that estimate the top's own logic, whose ingress and free branch stay clocked in idle, draws about 80% of the block's idle power. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
 
 SRAMs and register files
 ------------------------
@@ -175,7 +175,7 @@ bits           partition   flip-flops per chain              lockup latches per 
                            587 on the others                 0 on bits 68 to 71
 =============  ==========  ================================  ==========================
 
-The chain table of each level is its scan report, ``reports/scan_chains.rpt`` in ``build/bsf_lane`` and ``build/bsf_top``. The scan shift check of run ``top-16`` shifted all 72 chains with these lengths (``build/checks/scan/bsf_top/result.txt``), so a full shift of every chain takes 587 ``clk_scan`` cycles, and the shortest chain is 4.4% shorter than the longest. Every scan flip-flop is an ``SDFHx1``, whose only output is inverted, so a chain of odd length returns the complement of its input. Lockup latches and output buffers do not invert.
+The chain table of each level is its scan report, ``reports/scan_chains.rpt`` in ``build/bsf_lane`` and ``build/bsf_top``. The scan shift check of run ``record-01`` shifted all 72 chains with these lengths (``build/checks/scan/bsf_top/result.txt``), so a full shift of every chain takes 587 ``clk_scan`` cycles, and the shortest chain is 4.4% shorter than the longest. Every scan flip-flop is an ``SDFHx1``, whose only output is inverted, so a chain of odd length returns the complement of its input. Lockup latches and output buffers do not invert.
 
 Hand-off views
 --------------

@@ -46,6 +46,8 @@ top-19      final           +14.9   --     +12.6    not kept  0      not kept   
 top-20      final           +16.6   --     +11.7    not kept  0      not kept    lanes' clock pins balanced (``top-07.rst``)
 top-21      final           +6.1    --     +5.8     not kept  0      not kept    register leaves balanced (``top-07.rst``)
 top-22      final           +6.1    --     +9.0     not kept  0      not kept    functional hold after the clock ECO (``top-07.rst``)
+record-01   sign-off        +73.2   0      +13.3    --        0      3,239.3     run of record, lane: SIGNOFF PASS (``record-01.rst``)
+record-01   sign-off        +17.3   0      +7.8     --        0      4,640.8     run of record, top: SIGNOFF PASS (``record-01.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.

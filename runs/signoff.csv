@@ -4,34 +4,34 @@ bsf_lane,bench_idle_start_ns,106.1
 bsf_lane,bench_pixels_per_cycle,64
 bsf_lane,bench_workload_end_ns,40919.2
 bsf_lane,bench_workload_start_ns,38690.4
-bsf_lane,cell_area_um2,3240.24
+bsf_lane,cell_area_um2,3239.3
 bsf_lane,core_area_um2,5068.71
 bsf_lane,die_area_um2,5412.1
-bsf_lane,excepted_endpoints,188
-bsf_lane,exceptions,14
-bsf_lane,hold_slack_ns,0.01357
-bsf_lane,max_delays_ns,2.541
+bsf_lane,excepted_endpoints,4862
+bsf_lane,exceptions,16
+bsf_lane,hold_slack_ns,0.013316
+bsf_lane,max_delays_ns,12.541
 bsf_lane,period_ns,0.941
-bsf_lane,power_mw,1.3129
-bsf_lane,setup_slack_ns,0.073294
+bsf_lane,power_mw,1.31323
+bsf_lane,setup_slack_ns,0.073195
 bsf_lane,synth_cells,18736
 bsf_lane,timed_endpoints,18156
-bsf_lane,wire_length_um,86655.2
+bsf_lane,wire_length_um,86626.9
 bsf_top,bench_idle_end_ns,3119.9
 bsf_top,bench_idle_start_ns,106.1
 bsf_top,bench_pixels_per_cycle,64
 bsf_top,bench_workload_end_ns,40919.2
 bsf_top,bench_workload_start_ns,38690.4
-bsf_top,cell_area_um2,4676.87
+bsf_top,cell_area_um2,4640.76
 bsf_top,core_area_um2,98760
 bsf_top,die_area_um2,100172
-bsf_top,excepted_endpoints,182
-bsf_top,exceptions,13
-bsf_top,hold_slack_ns,0.011871
-bsf_top,max_delays_ns,0.941
+bsf_top,excepted_endpoints,5999
+bsf_top,exceptions,16
+bsf_top,hold_slack_ns,0.007796
+bsf_top,max_delays_ns,10.941
 bsf_top,period_ns,0.941
-bsf_top,power_mw,133.233
-bsf_top,setup_slack_ns,0.003959
-bsf_top,synth_cells,16366
+bsf_top,power_mw,133.206
+bsf_top,setup_slack_ns,0.017335
+bsf_top,synth_cells,16308
 bsf_top,timed_endpoints,29953
-bsf_top,wire_length_um,580727
+bsf_top,wire_length_um,580471
