@@ -1,7 +1,7 @@
 record-01: the run of record
 ============================
 
-Both levels were rebuilt from a clean checkout of commit f129109, with an empty ``build/`` and ``../shared`` beside it, by one ``make signoff FLOW_THREADS=8``: the lane to GDS and its views, the lane's whole sign-off (``--record``), the lane's own checks, the top to GDS, the top's whole sign-off (``--record``) and the top's own checks. It ran from 18:04 to 19:19. The top's layout is byte for byte that of run ``top-22`` (``runs/top-07.rst``), and the lane's that of its rebuild with the D-pin rule.
+Both levels were rebuilt from a clean checkout of commit f129109, with an empty ``build/``, by one ``make signoff FLOW_THREADS=8``: the lane to GDS and its views, the lane's whole sign-off (``--record``), the lane's own checks, the top to GDS, the top's whole sign-off (``--record``) and the top's own checks. It ran from 18:04 to 19:19. The top's layout is byte for byte that of run ``top-22`` (``runs/top-07.rst``), and the lane's that of its rebuild with the D-pin rule.
 
 Both sign-offs pass:
 
