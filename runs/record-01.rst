@@ -74,3 +74,5 @@ The release bars were then run on the same build, ``signoff run signoff/bsf_lane
     SIGNOFF PASS bsf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make views`` ran in the same clone after the layouts were built and wrote the hand-off of both levels under ``build/handoff``. Each mode's constraints were read alone on each level's netlist and Liberty at every corner (24 sessions, no fault), and both manifests were written. The SPEF of the three corners are one file under three names, since one set of extraction rules serves every corner.
+
+Not run on this layout: a measurement of the SRAM clock pins' lead over their registers after the clock ECO (sign-off's hold at the macros' pins passes at every corner), and a power measurement of the top's own logic without the lanes.
