@@ -49,7 +49,43 @@ Activity comes from the testbench's ``idle`` and ``workload`` runs on the final 
 
 A power session at TT reads the final netlists, the parasitics and the functional constraints, then removes the clocks, so that every pin, clock pins included, takes its activity from the dump. With clocks present the timer gives each clock pin its clock's full rate, and a gated or stopped clock would not show. At least 95% of the pins must have activity from the dump. Standard-cell power is the total less the macro and pad groups. The figure is the idle power divided by the workload power.
 
-For the lane alone the testbench runs the top's RTL with every lane as its final netlist, and lane 0 is measured. At the top both final netlists are simulated and one session measures the whole block, with the SRAMs left out as macros. This is the longest check. At the top the workload run on the netlists took 17 minutes and its dump of the window 3 GB, and the whole check 33 minutes. The lane's check took 15 minutes.
+For the lane alone the testbench runs the top's RTL with every lane as its final netlist, and lane 0 is measured. At the top both final netlists are simulated and one session measures the whole block, with the SRAMs left out as macros. This is the longest check. At the top the workload run on the netlists took 17 minutes and its dump of the window 3 GB, and the whole check 33 minutes. The lane's check took 15 minutes. Reporting each cell adds about two seconds to each session of the top, and the split by unit takes the judge about five seconds.
+
+At the top the same two sessions also measure the top's own logic: every leaf cell outside the eight lane instances (``u_lane*``), less the SRAMs and register files. Each session reports the power of every leaf cell (``report_power -instances``) into ``idle_instances.txt`` or ``workload_instances.txt`` and writes the top level's cells and ports with their nets into ``idle_connections.txt`` or ``workload_connections.txt``. A lane instance is never passed to the report as a whole, because the report expands it to its leaves and they would be counted twice. The own figure is judged against the same 15%, and the check passes only if the block and the top's own logic both pass. It also fails in either of these cases:
+
+- a top cell of the netlist has no row, a row names no cell of the top or of a lane, a lane's rows differ in number from the cells of the lane's netlist, or a line of the report is neither a row nor its header
+- the rows summed differ by more than 0.5% from the session's total, or those of the standard cells from its standard-cell total
+
+``ratio.txt`` gives both sums for each run and ends with one line for the block and one for the top's own logic (``idle power bsf_top own logic``). ``breakdown.txt`` beside it gives the own logic in idle and at full load, with cell counts, in two tables.
+
+The first table sorts each cell by its name, and the first rule that matches wins.
+
+========================  ==========================================================================================
+row                       cells
+========================  ==========================================================================================
+ingress                   ``u_ingress.*``
+tile buffers              ``u_tile_buffer<i>.*``
+calibration store         ``u_cal_store<i>.*``, which holds only the register files, so the row is empty
+registers and AXI slave   ``u_regs.*`` and ``u_axi_slave.*``
+clock and reset           ``u_clock_reset.*``, with the clock gates and the ``clk_cfg`` root, phase and output
+                          delay cells
+scan cells                ``scan_*`` (lockup latches, the scan enable tree, the ``scan_mode`` buffer and the
+                          ``clk_scan`` balance buffers), and every buffer or inverter that is driven from ``clk_scan``,
+                          ``scan_en``, ``scan_mode`` or ``scan_in`` through buffers and inverters alone
+clock tree                ``clkbuf_*``, ``clock_balance*``, ``lane_clock_balance*``, ``cfg_balance*`` and
+                          ``sram_clock_buffer_*``, and every other buffer or inverter whose loads, followed through
+                          logic, are all clock pins
+hold cells                ``hold<N>`` and any other delay cell (``HB*``)
+tie cells                 ``TIEHI*`` and ``TIELO*``
+port buffers              ``input<N>``, ``output<N>`` and ``<port>_buffer``
+repair buffers            ``rebuffer``, ``load_slew``, ``max_length``, ``wire`` and ``split``, each with its number
+remapped logic            ``remap<N>``, gates of the logic cones that setup repair rebuilt
+synthesized logic         ``_<N>_``, gates whose synthesized names keep no unit
+tap cells                 cells without a Liberty view, which draw no power
+other                     every other cell
+========================  ==========================================================================================
+
+The second table gives every cell outside the units, the scan cells and the tap cells to the unit that it serves. From each such cell the walk follows the outputs through logic, and through a clock gate from its clock pin, to the registers, clock gates and macros that they reach. A scan flip-flop that is reached at ``SI`` or ``SE`` counts as scan. A cell that reaches the registers of one unit is given to it, and one that reaches several goes to the row ``several units``. A cell that reaches none, only lanes and output ports, is given by the same walk backwards to the unit that drives it, or else to ``lanes and ports only``. The buffers near a clock root reach several units, so each unit's row holds only the part of its tree that serves it alone.
 
 SLVT share
 ----------
@@ -103,7 +139,7 @@ In the shift mode the constraints of both levels cut the hold check to the D pin
 Bad inputs
 ----------
 
-The inputs are in ``tests/cases/checks_bad/``. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
+The inputs are in ``tests/cases/checks_bad/``, but ``check-power-rows-bad`` edits a copy of the top's report in its own folder. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
 
 ====================  ==================================  ===================================================================
 make target           bad input                           expected failure
@@ -113,6 +149,9 @@ check-scan-bad        ``scan_shortcut.tcl``               flop 300 of the lane's
 check-hold-bad        ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
 check-power-bad       ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
                                                           workload of ``check-power-lane``
+check-power-rows-bad  the full-load report of             the first ingress row deleted and the first ``clkbuf_*`` row cut
+                      ``check-power-top``, edited         short, so that two cells have no row and a line is not read, while
+                                                          the sums stay within 0.5%
 check-slvt-bad        ``slvt_heavy.v``                    two SLVT cells among four
 check-clocks-bad      ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
 check-flat-bad        ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``

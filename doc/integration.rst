@@ -131,7 +131,7 @@ In idle the eight lane gates and the calibration write gate are closed, because 
 - the AXI slave on ``clk_cfg``
 - in each lane on ``clk_tx``, the FIFO read side, the credit logic and the sender's control flip-flops. The sender's data register is loaded only when a word is sent.
 
-The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of the run of record ``record-01`` (``runs/record-01.rst``). The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. Each measured row is taken from the last line of the ``ratio.txt`` named, which the check rewrites at every run.
+The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of the run of record ``record-01`` (``runs/record-01.rst``). The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. The top's own logic is every cell of the top outside the eight lanes, less the SRAMs. Its row comes from a later run of the same check on the same build, whose sessions also report each cell, and the block's figures of that run are unchanged. Each measured row is taken from the closing lines of the ``ratio.txt`` named, which the check rewrites at every run.
 
 ====================================  ==========  ============  ======  ==========================================
 level                                 idle (mW)   full load     ratio   source
@@ -139,10 +139,30 @@ level                                 idle (mW)   full load     ratio   source
 ====================================  ==========  ============  ======  ==========================================
 lane (lane 0)                         0.146       10.721        1.4%    ``build/checks/power/bsf_lane/ratio.txt``
 whole block, top and eight lanes      5.806       110.553       5.3%    ``build/checks/power/bsf_top/ratio.txt``
-top's own logic (estimate)            4.638       24.785        18.7%   block less eight times lane 0
+top's own logic, without the lanes    4.636       25.232        18.4%   ``build/checks/power/bsf_top/ratio.txt``
 ====================================  ==========  ============  ======  ==========================================
 
-The limit of 15% is judged on the lane and on the whole block, and both pass. The top's own row is not measured and is not judged. It assumes that every lane draws what lane 0 draws in the lane's check. By that estimate the top's own logic, whose ingress and free branch stay clocked in idle, draws about 80% of the block's idle power. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
+The limit of 15% is judged on the lane, on the whole block and on the top's own logic. The lane and the block pass, and the top's own logic fails. In the block's sessions the eight lanes draw 1.170 mW in idle and 85.321 mW at full load, so the top's own logic draws 80% of the block's idle power. The earlier estimate, the block less eight times lane 0, gave 18.7% (4.638 of 24.785 mW), because the lanes draw slightly less at full load in the block than eight times lane 0 in the lane's check.
+
+The table below splits the top's own logic by the unit that each cell serves, from ``breakdown.txt`` beside the block's ``ratio.txt``. Cells named after a unit belong to it. Every other cell, such as a synthesized gate, a clock buffer or a repair buffer, is given to the unit whose registers or macros its outputs reach, or to the row ``several units`` if they reach more than one (:doc:`checks`, Idle power).
+
+=========================  ======  ==========  ============  ======
+unit                       cells   idle (mW)   full load     ratio
+                                               (mW)
+=========================  ======  ==========  ============  ======
+ingress                    5,435   2.090       5.472         38.2%
+tile buffers               14,359  0.005       13.076        0.0%
+calibration store          2,230   0.001       0.339         0.3%
+registers and AXI slave    7,348   1.521       2.488         61.1%
+clock and reset            495     0.341       0.403         84.7%
+scan cells                 3,403   0.005       0.347         1.5%
+several units              1,686   0.563       1.872         30.1%
+lanes and ports only       1,912   0.109       1.233         8.8%
+tap cells                  7,880   0           0
+top's own logic            44,748  4.636       25.232        18.4%
+=========================  ======  ==========  ============  ======
+
+In idle the tile buffers and the calibration store draw almost nothing, because their clocks stop with the lane gates and the calibration write gate. The ingress, whose gate stays open, draws 2.090 mW with its part of the clock tree. The register block and the AXI slave, on the free branch of ``clk_core`` and on ``clk_cfg``, draw 1.521 mW, more than half of what they draw at full load. By cell name, the clock-tree buffers draw 1.943 mW of the idle 4.636 mW, the ingress's own cells 1.367 mW and the register block's and AXI slave's 1.056 mW. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
 
 SRAMs and register files
 ------------------------

@@ -15,8 +15,8 @@ CHECKS_LANE_TARGETS := check-scan-lane check-hold-lane check-power-lane check-sl
   check-capture-lane
 CHECKS_TOP_TARGETS := check-scan-top check-hold-top check-power-top check-slvt-top check-clocks-top check-flat-top \
   check-capture-top
-CHECKS_BAD_TARGETS := check-scan-bad check-hold-bad check-power-bad check-slvt-bad check-clocks-bad check-flat-bad \
-  check-latency-bad check-capture-bad check-exceptions-bad
+CHECKS_BAD_TARGETS := check-scan-bad check-hold-bad check-power-bad check-power-rows-bad check-slvt-bad check-clocks-bad \
+  check-flat-bad check-latency-bad check-capture-bad check-exceptions-bad
 
 define checks_all
 failed=0; \
@@ -34,7 +34,7 @@ checks-lane:
 checks-top:
 	@$(call checks_all,$(CHECKS_TOP_TARGETS))
 
-# check-power-bad reuses the workload of check-power-lane
+# check-power-bad reuses the workload of check-power-lane, and check-power-rows-bad the runs of check-power-top
 checks-bad:
 	@$(call checks_all,$(CHECKS_BAD_TARGETS))
 
@@ -342,7 +342,8 @@ CHECKS_LANE_RTL := $(addprefix rtl/,bsf_dose_path.v bsf_dead_beam.v bsf_corner_t
 CHECKS_TOP_RTL := $(filter-out $(CHECKS_LANE_RTL),$(SIM_RTL))
 
 # one run: $(1) folder, $(2) run, $(3) RTL of the first run, $(4) design files, $(5) dump define,
-# $(6) prefix of the power session's variables (top, netlist, other netlists, parasitics, macro views, scope)
+# $(6) prefix of the power session's variables (top, netlist, other netlists, parasitics, macro views, scope,
+# and whether it reports each cell)
 # the netlists start the window a few cycles later than the RTL, so the dump takes a margin around the RTL's
 # window and is cut to the window that the netlist run itself prints.
 define power_run
@@ -357,15 +358,16 @@ python3 scripts/checks/vcd_window.py --vcd $(1)/$(2).vcd --from-ns $$1 --to-ns $
 rm -f $(1)/$(2).vcd && \
 CHECK_TOP=$($(6)_TOP) CHECK_NETLISTS="$($(6)_NETLISTS)" CHECK_SPEFS="$($(6)_SPEFS)" CHECK_LIBS="$($(6)_LIBS)" \
   CHECK_SCOPE=$($(6)_SCOPE) CHECK_VCD=$(1)/$(2)_window.vcd \
+  CHECK_INSTANCES=$(if $($(6)_CELLS),$(1)/$(2)_instances.txt) CHECK_CONNECTIONS=$(if $($(6)_CELLS),$(1)/$(2)_connections.txt) \
   $(call run_layout_corner,$($(6)_TOP),scripts/checks/power.tcl,$($(6)_NETLIST),$(1)/$(2).txt,$($(6)_SDC),$(1)/$(2)_power.log,TT) && \
 rm -f $(1)/$(2)_window.vcd
 endef
 
-# $(1) name, $(2) folder of both runs
+# $(1) name, $(2) folder of both runs, $(3) further options of the judge
 define power_ratio
 python3 scripts/checks/power_ratio.py ratio --name $(1) --idle $(2)/idle.txt --workload $(2)/workload.txt \
-  --idle-log $(2)/idle.log --workload-log $(2)/workload.log > $(2)/ratio.txt; \
-status=$$?; tail -n 1 $(2)/ratio.txt; test $$status -eq 0
+  --idle-log $(2)/idle.log --workload-log $(2)/workload.log $(3) > $(2)/ratio.txt; \
+status=$$?; grep '^idle power ' $(2)/ratio.txt; test $$status -eq 0
 endef
 
 # the lane alone, by lane 0 in the top's RTL with every lane's final netlist
@@ -383,8 +385,16 @@ POWER_TOP_SPEFS := $(CHECKS_TOP_SPEFS)
 POWER_TOP_LIBS := $(CHECKS_SRAM_LIBS)
 POWER_TOP_SCOPE := bsf_tb/dut
 POWER_TOP_SDC := $(bsf_top_SDC)
+POWER_TOP_CELLS := yes
 
-.PHONY: check-power-lane check-power-top check-power-bad
+# the top's own logic, every cell outside the lanes less the macros, judged on its own and split by unit:
+# $(1) folder of both runs
+CHECKS_POWER_TOP := $(CHECKS_DIR)/power/bsf_top
+power_units = --connections $(1)/idle_connections.txt --idle-instances $(1)/idle_instances.txt \
+  --workload-instances $(1)/workload_instances.txt --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_LANE)/final.v \
+  --top bsf_top --breakdown $(1)/breakdown.txt
+
+.PHONY: check-power-lane check-power-top check-power-bad check-power-rows-bad
 
 check-power-lane: $(CHECKS_CELLS)
 	@$(call checks_need,$(CHECKS_LANE)/final.v $(CHECKS_LANE)/final_TT.spef)
@@ -397,10 +407,10 @@ check-power-lane: $(CHECKS_CELLS)
 check-power-top: $(CHECKS_CELLS)
 	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(subst CORNER,TT,$(CHECKS_TOP_SPEF)) $(CHECKS_LANE)/final.v $(CHECKS_LANE)/final_TT.spef)
 	@for run in idle workload; do \
-	  $(call power_run,$(CHECKS_DIR)/power/bsf_top,$${run},$(SIM_RTL),$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v,,POWER_TOP) \
+	  $(call power_run,$(CHECKS_POWER_TOP),$${run},$(SIM_RTL),$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v,,POWER_TOP) \
 	  || exit 1; \
 	done
-	@$(call power_ratio,bsf_top,$(CHECKS_DIR)/power/bsf_top)
+	@$(call power_ratio,bsf_top,$(CHECKS_POWER_TOP),$(call power_units,$(CHECKS_POWER_TOP)))
 
 # lane 0's clock gate held open must fail, against the workload of check-power-lane
 CHECKS_POWER_BAD := $(CHECKS_DIR)/bad/power
@@ -418,3 +428,23 @@ check-power-bad: $(CHECKS_CELLS)
 	fi
 	@grep -q 'FAIL.*idle power over' $(CHECKS_POWER_BAD)/ratio.txt || { echo "the idle power check missed the open gate"; exit 1; }
 	@echo "the idle power check fails the lane whose clock gate stays open"
+
+# the top's full-load report with its first ingress row lost and its first clock buffer's row cut short must
+# fail, against the sessions of check-power-top; the two rows are too small to move the sums past their limit
+CHECKS_POWER_ROWS_BAD := $(CHECKS_DIR)/bad/power_rows
+CHECKS_POWER_ROWS_FILES := idle.txt workload.txt idle.log workload.log idle_connections.txt idle_instances.txt
+
+check-power-rows-bad:
+	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v \
+	  $(addprefix $(CHECKS_POWER_TOP)/,$(CHECKS_POWER_ROWS_FILES) workload_instances.txt))
+	@rm -rf $(CHECKS_POWER_ROWS_BAD) && mkdir -p $(CHECKS_POWER_ROWS_BAD)
+	@cp $(addprefix $(CHECKS_POWER_TOP)/,$(CHECKS_POWER_ROWS_FILES)) $(CHECKS_POWER_ROWS_BAD)/
+	@sed -e '0,/ u_ingress\./{/ u_ingress\./d}' -e '0,/ clkbuf_/{/ clkbuf_/s/ [^ ]*$$//}' \
+	  $(CHECKS_POWER_TOP)/workload_instances.txt > $(CHECKS_POWER_ROWS_BAD)/workload_instances.txt
+	@if $(call power_ratio,bsf_top_bad,$(CHECKS_POWER_ROWS_BAD),$(call power_units,$(CHECKS_POWER_ROWS_BAD))); then \
+	  echo "the idle power check passed a report with rows missing"; exit 1; \
+	fi
+	@grep -q 'own logic: FAIL.*1 lines of .* not read' $(CHECKS_POWER_ROWS_BAD)/ratio.txt && \
+	  grep -q 'own logic: FAIL.*without a row\|own logic: FAIL.*rows in u_lane' $(CHECKS_POWER_ROWS_BAD)/ratio.txt || \
+	  { echo "the idle power check missed the lost rows"; exit 1; }
+	@echo "the idle power check fails the top's report with rows missing"
