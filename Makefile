@@ -28,6 +28,7 @@ all: lane-place
 
 include tools/flow.mk
 include flow/handoff.mk
+include flow/bsf_top_eco/eco.mk
 -include tools/sim.mk
 -include ci.mk
 include scripts/checks/checks.mk
@@ -250,14 +251,18 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
 	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
-# every level from its sources to GDS, with its whole sign-off and the own checks; the lane goes
-# first because the top's run judges the lane's
+# every level from its sources to GDS with its whole sign-off, and the top's ECO on the released top with its
+# own; the top's own checks judge the ECO's layout, which is the top of the release. The lane goes first because
+# the top's runs judge the lane's. Every step runs, and the last line names those that failed.
+SIGNOFF_STEPS := lane-signoff checks-lane top-signoff eco-signoff checks-eco
 .PHONY: signoff
 signoff:
-	$(MAKE) lane-signoff
-	$(MAKE) checks-lane
-	$(MAKE) top-signoff
-	$(MAKE) checks-top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
 define draw_layout
 @mkdir -p $(dir $(3))

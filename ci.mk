@@ -1,17 +1,19 @@
 CI_OUT := $(BUILD)/constraints/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-early-lane ci-early-top check-floorplan check-floorplan-bad
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-early-lane ci-early-top check-floorplan check-floorplan-bad
 
-# three groups side by side: the testbench and mutants of each level, and the flow with the checks of what it
-# made; every step runs, and the last line counts them
-CI_GROUPS := ci-signoff-lane ci-signoff-top ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad
+# four groups side by side: the testbench and mutants of each level, the ECO's testbench, and the flow with the
+# checks of what it made; the ECO's patched copies are made first, since two groups read them. Every step runs,
+# and the last line counts them
+CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-gate-eco,check-gate-bad
 comma := ,
 CI_STEPS := $(subst $(comma), ,$(CI_GROUPS))
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory eco-sources > $(CI_OUT)/eco-sources.log 2>&1 || { cat $(CI_OUT)/eco-sources.log; exit 1; }
 	@start=$$(date +%s); \
 	for group in $(CI_GROUPS); do \
 	  ( for step in $$(echo $$group | tr , ' '); do \
@@ -36,6 +38,10 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	signoff run signoff/bsf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/bsf_top
+
+# the top's ECO: its patched RTL and testbench, in copies
+ci-signoff-eco: $(ECO_DIR)/rtl/bsf_top.v
+	signoff run signoff/bsf_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/bsf_top_eco
 
 ci-early-lane: $(BUILD)/bsf_lane/globalplace.def
 	signoff run signoff/bsf_lane.toml --early $< -j $(CI_JOBS) --out $(CI_OUT)/bsf_lane.early

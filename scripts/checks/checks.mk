@@ -16,7 +16,8 @@ CHECKS_LANE_TARGETS := check-scan-lane check-hold-lane check-power-lane check-sl
 CHECKS_TOP_TARGETS := check-scan-top check-hold-top check-power-top check-slvt-top check-clocks-top check-flat-top \
   check-capture-top
 CHECKS_BAD_TARGETS := check-scan-bad check-hold-bad check-power-bad check-power-rows-bad check-slvt-bad check-clocks-bad \
-  check-flat-bad check-latency-bad check-capture-bad check-exceptions-bad
+  check-flat-bad check-latency-bad check-capture-bad check-exceptions-bad check-power-release-bad \
+  check-xcheck-bad check-gate-bad
 
 define checks_all
 failed=0; \

@@ -1,0 +1,159 @@
+# ECO, first session: the patched RTL's cones in the released routed database
+# The new clock gate is cloned at every leaf of the tree that drives registers
+# moved to it. Each clone takes the leaf buffer's input, so that its registers
+# keep the leaf buffer's place in the tree, and the leaf buffer keeps the
+# registers that stay on the free clock, or goes where none stay. The gates'
+# enable and test enable reach the clones through buffers near them.
+set corners {SS FF}
+source flow/lib/setup.tcl
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+source flow/bsf_top/hold_cells.tcl
+set_propagated_clock [all_clocks]
+foreach scene $corners {
+  read_spef -corner $scene $release_dir/final_$scene.spef
+}
+set db_block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+source flow/bsf_top/eco_lib.tcl
+source flow/bsf_top_eco/edit_lib.tcl
+source $build_dir/cones.tcl
+
+remove_fillers
+set released {}
+foreach inst [$db_block getInsts] {
+  dict set released [$inst getName] [$inst getPlacementStatus]
+}
+set pins_before [net_pins]
+set places_before [cell_places]
+global_route -start_incremental
+
+# the cones, each cell at the middle of the released cells and ports that drive
+# it, and a cell that only the cone drives beside its driver
+set waiting {}
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
+  set points {}
+  dict for {pin signal} $connections {
+    if {[lindex $signal 0] eq "port"} {
+      [$inst findITerm $pin] connect [port_buffer [lindex $signal 1] $port_buffer_master]
+    } else {
+      [$inst findITerm $pin] connect [signal_net $signal]
+    }
+    if {[lindex $signal 0] ne "net"} {
+      lappend points [signal_point $signal]
+    }
+  }
+  if {[llength $points]} {
+    place_at $inst [middle $points]
+  } else {
+    lappend waiting $inst
+  }
+}
+while {[llength $waiting]} {
+  set inst [lindex $waiting 0]
+  set waiting [lrange $waiting 1 end]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set driver [net_driver [$iterm getNet]]
+    }
+  }
+  if {[lsearch -exact $waiting $driver] >= 0} {
+    lappend waiting $inst
+  } else {
+    place_at $inst [$driver getLocation]
+  }
+}
+
+# the gates' clones, one a leaf
+set leaves {}
+foreach move $eco_moves {
+  lassign $move register gate
+  set inst [$db_block findInst $register]
+  if {$inst eq "NULL"} {
+    error "eco: register $register is not in the layout"
+  }
+  set clock [$inst findITerm CLK]
+  dict lappend leaves [list $gate [[$clock getNet] getName]] $clock
+}
+set clones {}
+set removed {}
+dict for {key clocks} $leaves {
+  lassign $key gate leaf_name
+  set leaf [$db_block findNet $leaf_name]
+  set buffer [net_driver $leaf]
+  set clone [odb::dbInst_create $db_block [[ord::get_db] findMaster $clone_master] ${gate}_[llength $clones]]
+  [$clone findITerm CLK] connect [[$buffer findITerm A] getNet]
+  set gated [odb::dbNet_create $db_block [$clone getName]_gclk]
+  $gated setSigType CLOCK
+  [$clone findITerm GCLK] connect $gated
+  foreach clock $clocks {
+    move_to $clock $gated
+  }
+  place_at $clone [$buffer getLocation]
+  lappend clones $clone
+  if {![llength [net_loads $leaf]]} {
+    lappend removed [$buffer getName]
+    $buffer setDoNotTouch 0
+    $leaf setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    if {[$leaf getWire] ne "NULL"} {
+      odb::dbWire_destroy [$leaf getWire]
+    }
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "eco: [llength $clones] gate clones for [llength $eco_moves] registers, [llength $removed] leaf buffers left without registers and removed"
+
+# Each gate input reaches the clones from a cell amid them. For the enable
+# that is the cone's last gate at its strongest size, because the enable from
+# the port must reach every clone within the cycle. A port such as the test
+# enable gets a buffer of its own at its pin and another amid the clones.
+set middle [middle [lmap clone $clones {$clone getLocation}]]
+set enable_driver [net_driver [signal_net [dict get [lindex $eco_gates 0 2] ENA]]]
+$enable_driver swapMaster [[ord::get_db] findMaster [strongest [[$enable_driver getMaster] getName]]]
+place_at $enable_driver $middle
+foreach pin {ENA SE} {
+  set signal [dict get [lindex $eco_gates 0 2] $pin]
+  if {[lindex $signal 0] eq "port"} {
+    set hub [odb::dbInst_create $db_block [[ord::get_db] findMaster $spread_master] eco_[string tolower $pin]_hub]
+    [$hub findITerm A] connect [port_buffer [lindex $signal 1] $port_buffer_master]
+    set source [odb::dbNet_create $db_block [$hub getName]_net]
+    [$hub findITerm Y] connect $source
+    place_at $hub $middle
+  } else {
+    set source [signal_net $signal]
+  }
+  spread $source [lmap clone $clones {$clone findITerm $pin}] $spread_master $spread_group eco_[string tolower $pin]
+}
+
+# new cells placed with the released ones locked
+set added 0
+foreach inst [$db_block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr added
+  }
+}
+detailed_placement
+foreach inst [$db_block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setPlacementStatus [dict get $released [$inst getName]]
+  }
+}
+global_connect
+puts "eco: $added cells added"
+set file [open $report_dir/eco_removed.txt w]
+puts $file [join $removed \n]
+close $file
+
+set drc_count [eco_route [touched_nets $pins_before $places_before] $report_dir/eco_cones_drc.rpt]
+write_db $::env(FLOW_OUT)
+if {$drc_count} {
+  error "eco: routing left $drc_count violations, listed in $report_dir/eco_cones_drc.rpt"
+}
+eco_report eco_cones
