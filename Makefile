@@ -28,10 +28,10 @@ all: lane-place
 
 include tools/flow.mk
 include flow/handoff.mk
-include flow/bsf_top_eco/eco.mk
 -include tools/sim.mk
--include ci.mk
 include scripts/checks/checks.mk
+include flow/bsf_top_eco/eco.mk
+-include ci.mk
 
 lane-synth: $(BUILD)/bsf_lane/synth.v
 lane-floorplan: $(BUILD)/bsf_lane/floorplan.odb

@@ -8,6 +8,7 @@ bsf_top_eco_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(bsf_top_RTL))
 bsf_top_eco_SDC := $(bsf_top_SDC)
 bsf_top_eco_SDC_SHIFT := $(bsf_top_SDC_SHIFT)
 bsf_top_eco_MACROS := $(bsf_top_MACROS)
+bsf_top_eco_RTL_ALL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SIM_RTL))
 
 .PHONY: eco-sources eco-synth
 
@@ -87,7 +88,7 @@ eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 
 # the top's own checks on the ECO's layout; the scan chains and the released stages' hold cells are the release's
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
-ECO_CHECKS_TARGETS := check-gate-eco check-scan-top check-xcheck-top check-hold-eco check-power-top check-power-release \
+ECO_CHECKS_TARGETS := check-gate-eco check-scan-top check-xcheck-rtl check-xcheck-top check-hold-eco check-power-top check-power-release \
   check-slvt-top check-clocks-top check-flat-top check-capture-top
 ECO_CHECKS_SETTINGS := CHECKS_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
   CHECKS_SIGNOFF_TOP=$(BUILD)/signoff/bsf_top_eco_full/report.json
@@ -135,7 +136,7 @@ check-power-release-bad:
 	@echo "the idle power comparison fails the block whose idle power rose"
 
 # four-state start on the final netlists: no control output unknown after reset; $(1) top netlist, $(2) log
-ECO_BENCH = $(CHECKS_SRAM_MODELS) $(ECO_DIR)/tb/bsf_phy_model.sv $(ECO_DIR)/tb/bsf_tb.sv
+ECO_BENCH := $(CHECKS_SRAM_MODELS) $(ECO_DIR)/tb/bsf_phy_model.sv $(ECO_DIR)/tb/bsf_tb.sv
 define check_xcheck
 { $(call run_check_sim,bsf_tb,-I$(ECO_DIR)/tb $(CHECKS_CELLS) $(1) $(CHECKS_LANE)/final.v $(ECO_BENCH),$(2),+test=xcheck +period_ns=$(SIM_PERIOD)); } ; \
 failed=$$(grep -c 'ProcAssertFail' $(2)); last=$$(grep -v '^- \|^simulator exit' $(2) | tail -n 1); \
@@ -143,11 +144,19 @@ echo "four-state start: $$(grep '^simulator exit' $(2)), $$failed failed asserti
 grep -q '^simulator exit 0$$' $(2) && test $$failed -eq 0 && test "$$last" = "BENCH PASS"
 endef
 
-.PHONY: check-xcheck-top check-xcheck-bad
+.PHONY: check-xcheck-top check-xcheck-bad check-xcheck-rtl
 check-xcheck-top: $(CHECKS_CELLS) $(ECO_DIR)/rtl/bsf_top.v
 	@$(call checks_need,$(CHECKS_TOP_NETLIST) $(CHECKS_LANE)/final.v)
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@$(call check_xcheck,$(CHECKS_TOP_NETLIST),$(CHECKS_DIR)/xcheck/bsf_top.log)
+
+# the same start on the patched RTL
+check-xcheck-rtl: $(ECO_DIR)/rtl/bsf_top.v
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@{ $(call run_check_sim,bsf_tb,-I$(ECO_DIR)/tb $(SIM_CELLS) $(bsf_top_eco_RTL_ALL) $(ECO_BENCH),$(CHECKS_DIR)/xcheck/rtl.log,+test=xcheck +period_ns=$(SIM_PERIOD)); } ; \
+	failed=$$(grep -c 'ProcAssertFail' $(CHECKS_DIR)/xcheck/rtl.log); last=$$(grep -v '^- \|^simulator exit' $(CHECKS_DIR)/xcheck/rtl.log | tail -n 1); \
+	echo "four-state start, patched RTL: $$(grep '^simulator exit' $(CHECKS_DIR)/xcheck/rtl.log), $$failed failed assertions, last line: $$last"; \
+	grep -q '^simulator exit 0$$' $(CHECKS_DIR)/xcheck/rtl.log && test $$failed -eq 0 && test "$$last" = "BENCH PASS"
 
 # the top's netlist with in_ready's flip-flop fed by an undriven net must fail
 check-xcheck-bad: $(CHECKS_CELLS) $(ECO_DIR)/rtl/bsf_top.v
