@@ -26,7 +26,7 @@ shift capture       no scan flop captures D in the shift mode, where    ``check-
                     its hold is not timed                               ``check-capture-top``           constraints, Liberty
 ==================  ==================================================  ==============================  ================================
 
-``make checks-lane`` and ``make checks-top`` run all checks of a level, and ``make checks-bad`` runs each check once on its bad input. Chain lengths and balance, utilization, channel widths, pin sides and routing layers are held by the floorplan check (``scripts/check_floorplan.py``) and are not measured again here.
+``make checks-lane`` and ``make checks-top`` run all checks of a level, and ``make checks-bad`` runs each check once on its bad input. ``make checks-eco`` runs the top's checks on the layout of release 1.1's ECO (:doc:`eco`), with outputs in ``build/checks_eco/``, together with the ECO's own checks below. Chain lengths and balance, utilization, channel widths, pin sides and routing layers are held by the floorplan check (``scripts/check_floorplan.py``) and are not measured again here.
 
 Scan shift
 ----------
@@ -136,29 +136,56 @@ Shift capture
 
 In the shift mode the constraints of both levels cut the hold check to the D pin of every scan flop (see :doc:`constraints`, Crossings and exceptions). ``shift_capture.tcl`` records the pins of every hold false path as the shift constraints are read, so it covers exactly what the exception was given. For each pin it reads the ``next_state`` function of the flop's master from the Liberty file that the session loaded and evaluates it over every value of the other inputs and the state, with ``SE`` at 1, for both values of D. It then takes the value that the mode's case analysis leaves on the instance's own ``SE`` pin, which must be 1. A pin fails on either count. An unparsed function, a hold false path with anything but pins after ``-to``, and a rule that matches no pin fail the check too. The lane is checked alone with ``bsf_lane_shift.sdc``. The top is checked flat with ``bsf_top_shift.sdc`` and the lane's rule on each instance, as the flat timing reads them, so that every flop of the block is covered.
 
+Checks of the ECO
+-----------------
+
+==========================  ================================================  =========================  ==========================
+check                       target                                            make target                reads
+==========================  ================================================  =========================  ==========================
+capture gate                no edge passes the ingress capture gate while     ``check-gate-eco``         patched RTL, testbench
+                            its enable is low
+four-state start, RTL       no control output unknown after reset             ``check-xcheck-rtl``       patched RTL, testbench
+four-state start, netlists  the same on the final netlists                    ``check-xcheck-top``       final netlists, testbench
+hold fix                    as at the top, with the ECO's repair sessions     ``check-hold-eco``         DEF of each stage
+idle power, release         the block's, the top's own and the lane's idle    ``check-power-release``    ``ratio.txt`` of the ECO's
+                            ratios no higher than release 1.0's                                          and the lane's runs
+==========================  ================================================  =========================  ==========================
+
+The capture gate check runs the ``idle`` and ``gaps`` runs on the patched RTL with the module ``capture_gate`` (``scripts/checks/capture_gate.sv``). It counts the rising edges of the gate's output and those that arrive while the gate's enable is 0 and its test enable is 0, as the gate's latch holds it, and prints both. Each run must pass and give no such edge. The gate's clock stopping has no effect at the ports, so this check and the idle power check are the only ones that see a gate held open.
+
+The four-state start runs the testbench's ``xcheck`` run, in which no control output may be unknown after the resets, on the patched RTL and on the ECO's and the lane's final netlists with the kit's cell models. It passes on the RTL and fails on the netlists, on release 1.0's as on the ECO's, which ``signoff/pending`` lists. The scan flip-flops have no reset, so ``scan_out`` stays unknown until the chains are shifted. The AXI slave's address register, which has no reset either and is unknown until the first access, also reaches the register block's ``done`` flip-flop through gates that reconverge, so that ``done``, ``acknowledge`` and then the AXI responses turn unknown after reset, although ``request`` is 0 and the RTL leaves ``done`` at 0.
+
+The hold-fix check of the ECO counts the cells of release 1.0's stages as at the top and gives the ECO's shift and functional sessions (``eco_shift.def``, ``eco_func.def``) their modes. The comparison with the release reads the summary lines of ``eco/release_power.txt``, copied from release 1.0's runs of ``check-power-lane`` and ``check-power-top``, and fails if any ratio is higher now.
+
 Bad inputs
 ----------
 
 The inputs are in ``tests/cases/checks_bad/``, but ``check-power-rows-bad`` edits a copy of the top's report in its own folder. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
 
-====================  ==================================  ===================================================================
-make target           bad input                           expected failure
-====================  ==================================  ===================================================================
-check-scan-bad        ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
-                                                          so chain 3 shifts through 362 flip-flops instead of 561
-check-hold-bad        ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
-check-power-bad       ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
-                                                          workload of ``check-power-lane``
-check-power-rows-bad  the full-load report of             the first ingress row deleted and the first ``clkbuf_*`` row cut
-                      ``check-power-top``, edited         short, so that two cells have no row and a line is not read, while
-                                                          the sums stay within 0.5%
-check-slvt-bad        ``slvt_heavy.v``                    two SLVT cells among four
-check-clocks-bad      ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
-check-flat-bad        ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
-check-latency-bad     ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
-                                                          missing and nothing fires on the longer lane
-check-capture-bad     ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
-                                                          cell, so exactly that flop's D pin is unproven
-check-exceptions-bad  ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
-                                                          generator of the lane's exceptions has no rule for
-====================  ==================================  ===================================================================
+=======================  ==================================  ===================================================================
+make target              bad input                           expected failure
+=======================  ==================================  ===================================================================
+check-scan-bad           ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
+                                                             so chain 3 shifts through 362 flip-flops instead of 561
+check-hold-bad           ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
+check-power-bad          ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
+                                                             workload of ``check-power-lane``
+check-power-rows-bad     the full-load report of             the first ingress row deleted and the first ``clkbuf_*`` row cut
+                         ``check-power-top``, edited         short, so that two cells have no row and a line is not read, while
+                                                             the sums stay within 0.5%
+check-slvt-bad           ``slvt_heavy.v``                    two SLVT cells among four
+check-clocks-bad         ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
+check-flat-bad           ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
+check-latency-bad        ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
+                                                             missing and nothing fires on the longer lane
+check-capture-bad        ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
+                                                             cell, so exactly that flop's D pin is unproven
+check-exceptions-bad     ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
+                                                             generator of the lane's exceptions has no rule for
+check-power-release-bad  ``power_worse.txt``                 release 1.0's summary lines with the block's idle power raised
+                                                             from 5.806 to 6.106 mW
+check-xcheck-bad         the top's final netlist, edited     the D input of ``in_ready``'s flip-flop on an undriven net, so
+                                                             that ``in_ready`` stays unknown
+check-gate-bad           ``capture_gate_open.patch``         the capture gate's test enable inverted, so that it stays open in
+                                                             the functional mode
+=======================  ==================================  ===================================================================

@@ -213,7 +213,29 @@ clock, sinks                                                                    
 
 In this run ``clk_core`` reaches the lanes' flip-flops within 600 ps at SS, and every ``clk_core`` register of the block within 97 ps of each other, the derates included. ``clk_cfg`` ends within 700 ps, about 10 ps after the mean of the ``clk_core`` registers. Each ``clk_tx`` reaches the lane's flip-flops within 210 ps, with the lane's own skew of 23 ps. The tree is built to a skew of 40 ps, because the ingress registers feed every tile buffer directly, and a far column whose branch ends later pays for it in hold buffers on write data inputs that also end the tile buffers' longest paths. The delay cells ahead of ``clk_cfg_out`` were aimed at 50 ps after the ``clk_cfg`` registers on estimated wires and come out slower once the port's wire is extracted, which the AXI budgets, counted from that pin, allow.
 
-The table has not been measured again since the leaves were balanced. The clock tree check of :doc:`checks` gives the insertion at the lanes' flip-flops and the skew across the block for the run of record, without derates, early edges against late ones (README, Targets and results).
+The table is that of run ``top-07``. The SRAMs' clock leads were measured again on release 1.1's layout (:doc:`integration`, SRAMs and register files). The clock tree check of :doc:`checks` gives the insertion at the lanes' flip-flops and the skew across the block for the run of record, without derates, early edges against late ones (README, Targets and results).
+
+Ingress capture gate
+--------------------
+
+Release 1.1 stops the clock of the ingress's 1,034 capture registers (the beat and skid registers with their tags) while no beat is offered and none is held (:doc:`eco`). The gate's enable is ``in_valid || beat_valid || skid_valid``. The port term arrives 470 ps after the mean ``clk_core`` arrival at the registers, and the clock gate's latch must have it one setup time before the gate's own clock edge, so the gate can stand only where its clock arrives late enough.
+
+The budget from the port to the gate's enable pin is the period less the input delay, the gate's clock lead on the registers' mean arrival, the setup uncertainty and the gate's setup time. At SS, with the registers' mean at 556 ps:
+
+===============================================  ==================  ==========================
+item                                             root gate (ps)      gate at a leaf (ps)
+===============================================  ==================  ==========================
+period                                           941                 941
+input delay after the registers' mean arrival    -470                -470
+gate clock pin ahead of that mean                -412 (at 144 ps)    -130 (at 427 to 452 ps)
+setup uncertainty                                -28.3               -28.3
+setup time of the gate (enable slew 60 ps)       -56                 -56
+left for the port, buffers, wire and OR gate     -25                 257
+===============================================  ==================  ==========================
+
+A gate at the root cannot close before any wire is counted. The gate is therefore cloned at each leaf of the ingress tree that clocks capture registers (50 clones), each taking its leaf buffer's input net. The capture registers keep the leaf buffer's place in the tree, and a leaf buffer left without registers is removed (46 of 50). The path from the port is a buffer at the pin, the OR gate at its strongest size amid the clones, and a BUFx12f for each group of up to 13 clones, which took 224 ps on the extracted wires of the ECO's own route. Sign-off gives the worst clone +22.5 ps at SS with the 5% derates (the ECO's sign-off on its first layout). The enable's flip-flop terms start from registers of the same branch and leave over 400 ps.
+
+The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them.
 
 Checks
 ------

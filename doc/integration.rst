@@ -124,50 +124,66 @@ Idle power must stay within 15% of full-load standard-cell power (:doc:`spec`, C
 
 Idle is the testbench's ``idle`` run. After the power-up resets every link is out of reset, ``FORMAT`` is written (two passes, SHIFT 3) and every lane is enabled in ``CTRL``. For the next 3,200 core cycles no beat is offered, ``in_ready`` stays high, the AXI port is quiet and no link sends a word, while ``clk_core`` and every ``clk_tx<i>`` run at their roots and ``clk_scan`` is held low. The run checks that ``in_ready`` stays high and that ``STATUS``, ``TILES``, ``MALFORMED`` and every drop counter read zero afterwards. Full load is the ``workload`` run, with the same format and every lane enabled, measured over tiles 1 to 7, in which the block takes a beat every cycle (64.00 pixels a cycle).
 
-In idle the eight lane gates and the calibration write gate are closed, because no tile is pending, no lane is busy and no calibration access is under way. Each lane's ``clk_core`` pin therefore stops, together with that lane's logic at the top: its tile buffers, calibration read port, column registers and SRAM clocks. The following logic stays clocked:
+In idle the eight lane gates and the calibration write gate are closed, because no tile is pending, no lane is busy and no calibration access is under way. Each lane's ``clk_core`` pin therefore stops, together with that lane's logic at the top: its tile buffers, calibration read port, column registers and SRAM clocks. In release 1.1 the ingress's capture gate is closed too, because no beat is offered and none is held, and the ingress's 1,034 beat and skid registers stop (:doc:`eco`). The following logic stays clocked:
 
 - the free branch of ``clk_core``: the registers, synchronizers, status counters, flow logic and clock divider
-- the ingress, whose gate stays open while ``in_ready`` is high so that the first beat after idle is captured
+- the ingress's control registers and the trunk of its tree, whose gate stays open while ``in_ready`` is high so that the first beat after idle is captured in its own cycle
 - the AXI slave on ``clk_cfg``
 - in each lane on ``clk_tx``, the FIFO read side, the credit logic and the sender's control flip-flops. The sender's data register is loaded only when a word is sent.
 
-The figures below are standard-cell power, the total less the macro and pad groups, from the check's run on the final netlists of the run of record ``record-01`` (``runs/record-01.rst``). The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. The top's own logic is every cell of the top outside the eight lanes, less the SRAMs. Its row comes from a later run of the same check on the same build, whose sessions also report each cell, and the block's figures of that run are unchanged. Each measured row is taken from the closing lines of the ``ratio.txt`` named, which the check rewrites at every run.
+The figures below are standard-cell power, the total less the macro and pad groups. Release 1.1's come from the checks of the run of record ``record-02`` (``runs/record-02.rst``), the block's and the top's own from ``build/checks_eco/power/bsf_top/ratio.txt`` and the lane's from ``build/checks/power/bsf_lane/ratio.txt``. Release 1.0's come from the same check on the build of ``record-01`` and are kept in ``eco/release_power.txt``. The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. The top's own logic is every cell of the top outside the eight lanes, less the SRAMs, from the same sessions.
 
-====================================  ==========  ============  ======  ==========================================
-level                                 idle (mW)   full load     ratio   source
-                                                  (mW)
-====================================  ==========  ============  ======  ==========================================
-lane (lane 0)                         0.146       10.721        1.4%    ``build/checks/power/bsf_lane/ratio.txt``
-whole block, top and eight lanes      5.806       110.553       5.3%    ``build/checks/power/bsf_top/ratio.txt``
-top's own logic, without the lanes    4.636       25.232        18.4%   ``build/checks/power/bsf_top/ratio.txt``
-====================================  ==========  ============  ======  ==========================================
+====================================  ==========  ============  ======  ==========  ============  ======
+level                                 release 1.1                       release 1.0
+------------------------------------  --------------------------------  --------------------------------
+\                                     idle (mW)   full load     ratio   idle (mW)   full load     ratio
+                                                  (mW)                              (mW)
+====================================  ==========  ============  ======  ==========  ============  ======
+lane (lane 0)                         0.146       10.721        1.4%    0.146       10.721        1.4%
+whole block, top and eight lanes      4.009       110.352       3.6%    5.806       110.553       5.3%
+top's own logic, without the lanes    2.839       25.031        11.3%   4.636       25.232        18.4%
+====================================  ==========  ============  ======  ==========  ============  ======
 
-The limit of 15% is judged on the lane, on the whole block and on the top's own logic. The lane and the block pass, and the top's own logic fails. In the block's sessions the eight lanes draw 1.170 mW in idle and 85.321 mW at full load, so the top's own logic draws 80% of the block's idle power. The earlier estimate, the block less eight times lane 0, gave 18.7% (4.638 of 24.785 mW), because the lanes draw slightly less at full load in the block than eight times lane 0 in the lane's check.
+The limit of 15% is judged on the lane, on the whole block and on the top's own logic, and in release 1.1 all three pass. In release 1.0 the top's own logic failed. ``check-power-release`` holds each of release 1.1's ratios to release 1.0's. In the block's sessions the eight lanes draw 1.170 mW in idle and 85.321 mW at full load.
 
 The table below splits the top's own logic by the unit that each cell serves, from ``breakdown.txt`` beside the block's ``ratio.txt``. Cells named after a unit belong to it. Every other cell, such as a synthesized gate, a clock buffer or a repair buffer, is given to the unit whose registers or macros its outputs reach, or to the row ``several units`` if they reach more than one (:doc:`checks`, Idle power).
 
-=========================  ======  ==========  ============  ======
-unit                       cells   idle (mW)   full load     ratio
-                                               (mW)
-=========================  ======  ==========  ============  ======
-ingress                    5,435   2.090       5.472         38.2%
-tile buffers               14,359  0.005       13.076        0.0%
-calibration store          2,230   0.001       0.339         0.3%
-registers and AXI slave    7,348   1.521       2.488         61.1%
-clock and reset            495     0.341       0.403         84.7%
-scan cells                 3,403   0.005       0.347         1.5%
-several units              1,686   0.563       1.872         30.1%
-lanes and ports only       1,912   0.109       1.233         8.8%
-tap cells                  7,880   0           0
-top's own logic            44,748  4.636       25.232        18.4%
-=========================  ======  ==========  ============  ======
+=========================  ======  ==========  ============  ======  ==========  ============
+unit                       cells   idle (mW)   full load     ratio   idle (mW),  full load
+                                               (mW)                  1.0         (mW), 1.0
+=========================  ======  ==========  ============  ======  ==========  ============
+ingress                    5,447   0.295       5.265         5.6%    2.090       5.472
+tile buffers               14,359  0.005       13.079        0.0%    0.005       13.076
+calibration store          2,230   0.001       0.339         0.3%    0.001       0.339
+registers and AXI slave    7,348   1.521       2.488         61.1%   1.521       2.488
+clock and reset            495     0.342       0.403         84.7%   0.341       0.403
+scan cells                 3,413   0.009       0.351         2.5%    0.005       0.347
+several units              1,685   0.557       1.868         29.8%   0.563       1.872
+lanes and ports only       1,936   0.109       1.237         8.8%    0.109       1.233
+tap cells                  7,880   0           0                     0           0
+top's own logic            44,793  2.839       25.031        11.3%   4.636       25.232
+=========================  ======  ==========  ============  ======  ==========  ============
 
-In idle the tile buffers and the calibration store draw almost nothing, because their clocks stop with the lane gates and the calibration write gate. The ingress, whose gate stays open, draws 2.090 mW with its part of the clock tree. The register block and the AXI slave, on the free branch of ``clk_core`` and on ``clk_cfg``, draw 1.521 mW, more than half of what they draw at full load. By cell name, the clock-tree buffers draw 1.943 mW of the idle 4.636 mW, the ingress's own cells 1.367 mW and the register block's and AXI slave's 1.056 mW. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
+The capture gate takes 1.795 mW off the ingress's idle power. The register block and the AXI slave now draw more than half of the top's idle power. They stay on the free branch and on ``clk_cfg``, because they must take an AXI request in the cycle it is offered, answer reads and count link events at any time. A gate there would need enables from the AXI request path and from every lane's events, across the die, and is not part of release 1.1. The clock and reset unit keeps the synchronizers and the ``clk_cfg`` divider running. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
 
 SRAMs and register files
 ------------------------
 
 The block is laid out and timed with the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` views. They have no layout, so they are empty cells in the GDS, and their Liberty views are typical only. The constraints derate their cell delays by 10%, early and late, in place of the 5% of every other cell. Every figure that rests on these views is an estimate: the top's setup and hold slack on paths to and from the macros at SS and FF, the macros' read path of 218 ps clock to output, the lead of about 60 ps by which their clocks arrive ahead of their registers to cover their 50 ps input hold, and the macros' power above. The memories that replace them must keep the pin positions and outlines of these views, and their own timing views must be checked against the block's paths at every corner.
+
+The clock lead was measured again on release 1.1's layout, after the clock ECO of release 1.0 and the capture gate (``flow/bsf_top_eco/clock_leads.tcl``, ``build/bsf_top_eco/reports/clock_leads_SS.rpt`` and ``_FF.rpt`` of run ``record-02``). It is the mean ``clk_core`` arrival at the registers of the pin's tile buffer less the arrival at the pin, on late edges with the extracted wires and the derates. A calibration store's read clock is taken against the tile buffer of the same lane, which shares its gate. The register files' write clocks are on ``clk_cfg``, which no register of their unit shares, and their arrival is given instead.
+
+=====================================  ===================  ===================
+pins                                   SS (ps)              FF (ps)
+=====================================  ===================  ===================
+tile SRAM clocks (16), lead            31.0 to 107.0,       24.0 to 60.3,
+                                       mean 60.3            mean 36.9
+register file read clocks (16), lead   42.1 to 102.7,       24.0 to 58.5,
+                                       mean 67.4            mean 39.8
+register file write clocks, arrival    604.6 to 625.4       345.7 to 364.2
+=====================================  ===================  ===================
+
+Sign-off's hold passes at every corner on this layout, at the macros' input pins too. The lead is under the macros' 50 ps input hold at some pins, mostly at FF, where the data paths to those pins make up the rest.
 
 Every signal pin of ``fakeregfile_128x64`` is a 24 nm square on M4 along one side edge, and the kit's view starts its 96 nm M4 supply stripes 24 nm from those pins, level with a quarter of them. A via from M5 onto such a pin brings an M4 enclosure wider than the pin, which reaches the stripe. The top therefore reaches every pin of the SRAMs and register files along its M4 track from outside the macro, and blocks M5 over the first 0.1 um of each macro from its pin edge (``flow/bsf_top/floorplan.tcl``). The chip's register file should leave room behind its pin edge, free of M4 supply and obstruction, for a via onto each pin. With such a view that rule can be removed and the router can reach the pins from M5.
 

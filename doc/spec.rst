@@ -189,10 +189,14 @@ lane i (eight)         clk_core     - a tile for lane i is being received, held 
 ingress                clk_core     - ``in_ready`` is high
                                     - the ingress holds a beat
                                     - the core reset is applied or was released less than 16 cycles ago
+ingress capture        clk_core     - a beat is offered (``in_valid``)
+(release 1.1)          (ingress)    - the ingress holds a beat
 calibration write      clk_cfg      - a calibration write is in progress
                                     - the configuration reset is applied or was released less than 16
                                       cycles ago
 =====================  ===========  ========================================================================
+
+Release 1.1 adds the capture gate (:doc:`eco`). It sits behind the ingress gate and clocks only the ingress's beat and skid registers with their tags, so that they take no edge while no beat is offered and none is held. The ingress's control registers stay on the ingress gate, which must pass the edge that takes the first beat after an idle spell. The gate is cloned at the leaves of the ingress tree, because ``in_valid`` arrives too late for a gate at the root (:doc:`floorplan`, Ingress capture gate).
 
 Lane i's branch clocks its top-side logic (tile buffer, calibration read port, column registers) and the lane's ``clk_core`` pin, so the column interface stays within one gated branch. Registers, synchronizers, status counters and the flow logic stay on the free branch. Status from a lane is counted only in cycles in which its gate is open. In the shift mode every gate is held open by its test enable (``scan_mode``). In each lane the FIFO storage is on ``clk_core``, so when the lane idles only the FIFO read side, the credit logic and the sender's control flip-flops toggle on ``clk_tx``, and the sender's data register is loaded only when a word is sent.
 

@@ -26,3 +26,18 @@ draw   change                                           why no test at the ports
        the SRAM read enable                             tile, but that data is zeroed before use; the specification
                                                         does not say that padded columns are not read
 =====  ===============================================  ==============================================================
+
+Release 1.1
+-----------
+
+The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` run added to the testbench. On the ECO's first sign-off (``eco-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
+
+=====  ===============================================  ==============================================================
+draw   change                                           why no test at the ports sees it
+=====  ===============================================  ==============================================================
+7      ``bsf_ingress``: the capture gate's test         the gate then stays open in the functional mode, as the
+       enable inverted                                  ingress was clocked in release 1.0, so only the clock pins of
+                                                        the capture registers change
+=====  ===============================================  ==============================================================
+
+Draw 7 got a test of its own, ``check-gate-eco`` (:doc:`../doc/checks`, Checks of the ECO), which counts the gate's edges while its enable is low in the ``idle`` and ``gaps`` runs of the patched RTL. The design gives none. With the mutant planted by hand in a copy of the patched RTL (``tests/cases/checks_bad/capture_gate_open.patch``) it gives 3,538 in ``idle`` and 49,233 in ``gaps``, and the check fails. The idle power check would fail on it too, since the capture registers would take every edge again.

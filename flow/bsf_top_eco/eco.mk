@@ -168,7 +168,7 @@ check-xcheck-bad: $(CHECKS_CELLS) $(ECO_DIR)/rtl/bsf_top.v
 	@if $(call check_xcheck,$(CHECKS_DIR)/bad/xcheck/final.v,$(CHECKS_DIR)/bad/xcheck/bsf_top.log); then \
 	  echo "the four-state start passed a netlist whose in_ready is never driven"; exit 1; \
 	fi
-	@grep -q 'control output unknown: in_ready x' $(CHECKS_DIR)/bad/xcheck/bsf_top.log || { echo "the four-state start missed in_ready"; exit 1; }
+	@grep -q 'in_ready is x\|control output unknown: in_ready x' $(CHECKS_DIR)/bad/xcheck/bsf_top.log || { echo "the four-state start missed in_ready"; exit 1; }
 	@echo "the four-state start fails the netlist whose in_ready is never driven"
 
 # The capture gate passes no clock edge while its enable is low: the idle and gaps runs on the patched RTL, each
