@@ -66,8 +66,7 @@
       "+test=eightpass",
       "+test=starve",
       "+test=linkreset",
-      "+test=gates",
-      "+test=gaps"
+      "+test=gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,7 +50,7 @@ The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. It includes th
 Tests
 -----
 
-The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more run, ``gaps``, from the testbench patch. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains and the four-state start run on the ECO's netlist among its own checks, and the mutants are drawn from the patched top.
+The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and fails on the final netlists, as it does on release 1.0's, through reset-less registers that reach control outputs by reconvergent gates (``signoff/pending``, :doc:`checks`, Checks of the ECO). ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
 
 Logic left clocked in idle
 --------------------------

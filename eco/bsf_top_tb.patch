@@ -184,7 +184,7 @@ diff -ruN a/tb/bsf_tb_gaps.svh b/tb/bsf_tb_gaps.svh
 +    string spell_names [6];
 +    string event_names [4];
 +
-+    deadline_ns = 200000;
++    deadline_ns = $realtime + 200000;
 +    setup_case("workload", 8'hFF);
 +    lanes = case_mask;
 +    ingress_random = 1'b1;
@@ -313,7 +313,17 @@ diff -ruN a/tb/bsf_tb_tests.svh b/tb/bsf_tb_tests.svh
  
    initial begin
      bit known;
-@@ -120,6 +120,14 @@
+@@ -109,6 +109,9 @@
+     wait (test_started);
+     if (test_name == "gates") begin
+       test_gates();
++      // sign-off takes twelve runs at most, so the gates run goes on with the gaps test
++      phase = "gaps";
++      test_gaps();
+       finish_run();
+     end
+   end
+@@ -120,6 +123,14 @@
        finish_run();
      end
    end
