@@ -59,7 +59,7 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/repair.stamp
 	@grep -h 'wns\|hold_wns\|hold_share' $(ECO_DIR)/reports/eco_func_figures.txt
 
 $(ECO_DIR)/finish.stamp: FORCE | $(ECO_DIR)/eco.odb
-	@$(stamp) $@ $(ECO_DIR)/eco.odb $(call finish_inputs,bsf_top_eco)
+	@$(stamp) $@ $(ECO_DIR)/eco.odb $(bsf_top_SDC) $(eco_scripts) flow/lib/finish.tcl
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.stamp
 	@echo "fill, netlist and parasitics of the top's ECO"
@@ -203,3 +203,70 @@ check-gate-bad: $(ECO_DIR)/rtl/bsf_top.v
 	  echo "the capture gate check passed a gate that stays open"; exit 1; \
 	fi
 	@echo "the capture gate check fails the gate that stays open"
+
+# Hand-off views of release 1.1's top, from the ECO's layout under the top's own names, each mode's constraints
+# read alone at every corner as for the release; the lane's are release 1.0's (make views-lane).
+ECO_HANDOFF := $(HANDOFF)/bsf_top_eco
+ECO_HANDOFF_FILES := $(addprefix $(ECO_HANDOFF)/bsf_top,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
+  _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+ECO_HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check/bsf_top_eco_$(mode)_$(corner).rpt))
+.PHONY: views-eco
+
+views-eco: $(ECO_HANDOFF)/MANIFEST.txt
+
+$(ECO_DIR)/views/view.sdc: $(ECO_DIR)/final.odb $(bsf_top_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $(bsf_top_SDC) > $@
+
+$(ECO_DIR)/views/bsf_top_%.lib: $(ECO_DIR)/views/view.sdc
+	@echo "timing view of the ECO's top at $*"
+	@$(call run_layout_corner,bsf_top_eco,flow/lib/views.tcl,$(ECO_DIR)/final.odb,$@,$<,$(basename $@).log,$*)
+
+$(ECO_DIR)/views/bsf_top.lef: $(ECO_DIR)/views/view.sdc
+	@echo "abstract of the ECO's top"
+	@$(call run_layout_corner,bsf_top_eco,flow/lib/views.tcl,$(ECO_DIR)/final.odb,$@,$<,$(basename $@).log,SS)
+
+$(ECO_HANDOFF)/bsf_top.gds: $(ECO_DIR)/final.gds
+$(ECO_HANDOFF)/bsf_top.v: $(ECO_DIR)/final.v
+$(ECO_HANDOFF)/bsf_top.lef: $(ECO_DIR)/views/bsf_top.lef
+$(addprefix $(ECO_HANDOFF)/bsf_top,.gds .v .lef):
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(ECO_HANDOFF)/bsf_top_%.lib: $(ECO_DIR)/views/bsf_top_%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(ECO_HANDOFF)/bsf_top_%.spef: $(ECO_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(ECO_HANDOFF)/bsf_top_func.sdc: $(bsf_top_SDC)
+$(ECO_HANDOFF)/bsf_top_shift.sdc: $(bsf_top_SDC_SHIFT)
+$(ECO_HANDOFF)/bsf_top_%.sdc: $(ECO_DIR)/final.odb $(bsf_top_MACROS) flow/lib/handoff_sdc.tcl
+	@echo "$* constraints of the ECO's top for the hand-off"
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@$(call run_layout,bsf_top_eco,flow/lib/handoff_sdc.tcl,$(ECO_DIR)/final.odb,$@,$(filter %.sdc,$^),$(HANDOFF)/logs/bsf_top_eco_$*.log)
+
+define eco_handoff_check_of
+$(HANDOFF)/check/bsf_top_eco_$(1)_%.rpt: $(ECO_HANDOFF)/bsf_top_$(1).sdc $(ECO_HANDOFF)/bsf_top.v flow/lib/handoff_check.tcl $(bsf_top_HANDOFF_NEEDS)
+	@echo "$(1) constraints of the ECO's top read alone at $$*"
+	@mkdir -p $$(@D)
+	@HANDOFF_LIBS="$$(call handoff_libs,bsf_top,$$*)" \
+	  $$(call run_layout_corner,bsf_top,flow/lib/handoff_check.tcl,$(ECO_HANDOFF)/bsf_top.v,$$@,$$<,$$(basename $$@).log,$$*)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call eco_handoff_check_of,$(mode))))
+
+$(ECO_HANDOFF)/MANIFEST.txt: $(ECO_HANDOFF_FILES) $(ECO_HANDOFF_CHECKS)
+	@for pair in bsf_top.gds=$(ECO_DIR)/final.gds bsf_top.v=$(ECO_DIR)/final.v bsf_top.lef=$(ECO_DIR)/views/bsf_top.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),bsf_top_$(corner).lib=$(ECO_DIR)/views/bsf_top_$(corner).lib \
+	    bsf_top_$(corner).spef=$(ECO_DIR)/final_$(corner).spef); do \
+	  cmp -s $(ECO_HANDOFF)/$${pair%%=*} $${pair#*=} || { echo "$${pair#*=} changed while the hand-off was gathered"; exit 1; }; \
+	done
+	@cd $(@D) && { \
+	  printf '%-24s %12s  %s\n' file bytes sha256; \
+	  for file in $(notdir $(ECO_HANDOFF_FILES)); do \
+	    printf '%-24s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64); \
+	  done; } > MANIFEST.txt.tmp
+	@mv $@.tmp $@
+	@cat $@
