@@ -52,6 +52,28 @@ Tests
 
 The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and fails on the final netlists, as it does on release 1.0's, through reset-less registers that reach control outputs by reconvergent gates (``signoff/pending``, :doc:`checks`, Checks of the ECO). ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
 
+Results
+-------
+
+The run of record ``record-02`` (``runs/record-02.rst``) rebuilt release 1.0 and the ECO from a clean checkout. The ECO's sign-off passes with its frozen table.
+
+========================================  ==================  ==================
+figure                                    release 1.0         release 1.1
+========================================  ==================  ==================
+idle power, top's own logic               18.4%               11.3%
+idle power, block and lane                5.3%, 1.4%          3.6%, 1.4%
+setup slack at SS, sign-off               +17.3 ps            +17.4 ps
+capture gate enable at SS, sign-off                           +20.5 ps
+hold slack at FF, sign-off                +7.8 ps             +7.8 ps
+hold-fix share of the top                 5.98%               6.01%
+clk_core skew across the block            85.5 ps             93 ps
+flat timing, setup and hold               +6.1, +7.8 ps       +5.4, +4.4 ps
+cells added, removed, moved, resized                          91, 46, 0, 0
+mutants caught, control                   90%, 100%           86.7%, 100%
+========================================  ==================  ==================
+
+The hand-off views of release 1.1's top are built by ``make views-eco`` into ``build/handoff/bsf_top_eco/``, under the top's own names. The lane's are release 1.0's.
+
 Logic left clocked in idle
 --------------------------
 

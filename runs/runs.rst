@@ -52,6 +52,9 @@ eco-01      ECO, cones      -191.3  -8139  +2.9     --        0      not kept   
 eco-03      ECO, final      +6.1    0      +8.9     --        0      4,654.2     enable amid the clones, hold on missed ends only (``eco-01.rst``)
 so-eco-03   sign-off        +17.5   0      +7.8     --        0      4,654.2     whole ECO sign-off: test enable slew over 250 ps (``eco-01.rst``)
 eco-04      ECO, final      +5.4    0      +8.9     --        0      not kept    test enable buffered at its pin and amid the clones (``eco-01.rst``)
+record-02   sign-off        +73.2   0      +13.3    --        0      3,239.3     run of record, lane: SIGNOFF PASS (``record-02.rst``)
+record-02   sign-off        +17.3   0      +7.8     --        0      4,640.8     run of record, release 1.0's top: SIGNOFF PASS (``record-02.rst``)
+record-02   sign-off        +17.4   0      +7.8     --        0      4,654.6     run of record, ECO: SIGNOFF PASS (``record-02.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.
