@@ -30,7 +30,7 @@ draw   change                                           why no test at the ports
 Release 1.1
 -----------
 
-The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` run added to the testbench. On the ECO's first sign-off (``eco-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
+The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` test added to the testbench. On the ECO's first sign-off (``eco-03``) and in the run of record (``record-02``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
 
 =====  ===============================================  ==============================================================
 draw   change                                           why no test at the ports sees it
