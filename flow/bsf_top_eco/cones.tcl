@@ -114,6 +114,41 @@ puts "eco: [llength $clones] gate clones for [llength $eco_moves] registers, [ll
 # enable gets a buffer of its own at its pin and another amid the clones.
 set middle [middle [lmap clone $clones {$clone getLocation}]]
 set enable_driver [net_driver [signal_net [dict get [lindex $eco_gates 0 2] ENA]]]
+# An OR of more than two inputs that takes a port's buffer is split, so that
+# the port, which arrives late in the cycle, passes a two-input gate alone, and
+# the registers' outputs, which arrive early, are joined ahead of it.
+if {[regexp {^OR(\d)x} [[$enable_driver getMaster] getName] -> width] && $width > 2} {
+  set late {}
+  set early {}
+  foreach iterm [$enable_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match eco_*_buffer_net [[$iterm getNet] getName]]} {
+        set late [$iterm getNet]
+      } else {
+        lappend early [$iterm getNet]
+      }
+    }
+  }
+  if {$late ne {}} {
+    set name [$enable_driver getName]
+    set enable_net [[$enable_driver findITerm Y] getNet]
+    odb::dbInst_destroy $enable_driver
+    set held [odb::dbInst_create $db_block [[ord::get_db] findMaster OR[expr {$width - 1}]x2_ASAP7_75t_R] ${name}_held]
+    set held_net [odb::dbNet_create $db_block ${name}_held_net]
+    foreach pin {A B C D} net $early {
+      if {$net ne {}} {
+        [$held findITerm $pin] connect $net
+      }
+    }
+    [$held findITerm Y] connect $held_net
+    place_at $held $middle
+    set enable_driver [odb::dbInst_create $db_block [[ord::get_db] findMaster OR2x2_ASAP7_75t_R] $name]
+    [$enable_driver findITerm A] connect $late
+    [$enable_driver findITerm B] connect $held_net
+    [$enable_driver findITerm Y] connect $enable_net
+    puts "eco: the enable's OR of $width inputs split, the port's buffer alone on the last two-input gate"
+  }
+}
 $enable_driver swapMaster [[ord::get_db] findMaster [strongest [[$enable_driver getMaster] getName]]]
 place_at $enable_driver $middle
 foreach pin {ENA SE} {

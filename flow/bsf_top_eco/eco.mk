@@ -41,18 +41,29 @@ $(ECO_DIR)/cones.stamp: FORCE | $(ECO_DIR)/synth.v $(BUILD)/bsf_top/final.odb
 
 $(ECO_DIR)/eco_cones.odb: $(ECO_DIR)/cones.stamp
 	@echo "cones of the patched RTL in the released top"
-	@python3 scripts/eco/cones.py --release $(BUILD)/bsf_top/synth.v --patched $(ECO_DIR)/synth.v --out $(ECO_DIR)/cones.tcl
+	@python3 scripts/eco/cones.py --release $(BUILD)/bsf_top/synth.v --patched $(ECO_DIR)/synth.v --out $(ECO_DIR)/cones.tcl \
+	  --later 'u_clock_reset.cfg_start[0]$$_DFFE_PP_' --later 'u_clock_reset.cfg_start[1]$$_DFFE_PP_'
 	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/cones.tcl,$(BUILD)/bsf_top/final.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/eco_cones.log)
 	@grep -h '^eco:' $(ECO_DIR)/eco_cones.log
 	@cat $(ECO_DIR)/reports/eco_cones_figures.txt
 
+# the configuration side's start register and its gates, and the chain outputs' gates
+$(ECO_DIR)/start.stamp: FORCE | $(ECO_DIR)/eco_cones.odb
+	@$(stamp) $@ $(ECO_DIR)/eco_cones.odb flow/bsf_top_eco/start.tcl $(bsf_top_SDC) $(eco_scripts)
+
+$(ECO_DIR)/eco_start.odb: $(ECO_DIR)/start.stamp
+	@echo "the configuration side's start and the chain outputs in the top's ECO"
+	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/start.tcl,$(ECO_DIR)/eco_cones.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/eco_start.log)
+	@grep -h '^eco:' $(ECO_DIR)/eco_start.log
+	@cat $(ECO_DIR)/reports/eco_start_figures.txt
+
 # the shift mode's hold, then the functional mode's setup and hold, each on the wires of the session before
-$(ECO_DIR)/repair.stamp: FORCE | $(ECO_DIR)/eco_cones.odb
-	@$(stamp) $@ $(ECO_DIR)/eco_cones.odb flow/bsf_top_eco/repair.tcl $(bsf_top_SDC) $(bsf_top_SDC_SHIFT) $(eco_scripts)
+$(ECO_DIR)/repair.stamp: FORCE | $(ECO_DIR)/eco_start.odb
+	@$(stamp) $@ $(ECO_DIR)/eco_start.odb flow/bsf_top_eco/repair.tcl $(bsf_top_SDC) $(bsf_top_SDC_SHIFT) $(eco_scripts)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/repair.stamp
 	@echo "shift and functional timing of the top's ECO on its routed wires"
-	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_cones.odb,$(ECO_DIR)/eco_shift.odb,$(bsf_top_SDC_SHIFT),$(ECO_DIR)/eco_shift.log)
+	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_start.odb,$(ECO_DIR)/eco_shift.odb,$(bsf_top_SDC_SHIFT),$(ECO_DIR)/eco_shift.log)
 	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_shift.odb,$(ECO_DIR)/eco_func.odb,$(bsf_top_SDC),$(ECO_DIR)/eco_func.log)
 	@cp $(ECO_DIR)/eco_func.odb $@
 	@grep -h '^eco:' $(ECO_DIR)/eco_shift.log $(ECO_DIR)/eco_func.log
@@ -64,7 +75,8 @@ $(ECO_DIR)/finish.stamp: FORCE | $(ECO_DIR)/eco.odb
 $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.stamp
 	@echo "fill, netlist and parasitics of the top's ECO"
 	@$(call run_layout,bsf_top_eco,flow/lib/finish.tcl,$(ECO_DIR)/eco.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/finish.log)
-	@cp $(BUILD)/bsf_top/reports/scan_chains.rpt $(ECO_DIR)/reports/
+	@python3 scripts/eco/scan_chains.py --release $(BUILD)/bsf_top/reports/scan_chains.rpt \
+	  --added $(ECO_DIR)/reports/eco_chain.txt --out $(ECO_DIR)/reports/scan_chains.rpt
 	@cat $(ECO_DIR)/reports/final_figures.txt
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_SS.spef $(ECO_DIR)/final_TT.spef $(ECO_DIR)/final_FF.spef: $(ECO_DIR)/final.odb ;
@@ -86,7 +98,8 @@ eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 	signoff run signoff/bsf_top_eco.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_eco_full
 
-# the top's own checks on the ECO's layout; the scan chains and the released stages' hold cells are the release's
+# the top's own checks on the ECO's layout; the released stages' hold cells are the release's, the chain table
+# the release's with the ECO's two start registers
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
 ECO_CHECKS_TARGETS := check-gate-eco check-scan-top check-xcheck-rtl check-xcheck-top check-hold-eco check-power-top check-power-release \
   check-slvt-top check-clocks-top check-flat-top check-capture-top

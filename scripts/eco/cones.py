@@ -7,7 +7,8 @@ its input cones are traced back to registers, gates, macros and ports, which
 the database holds under the same names. Registers whose clock comes from a
 different gate are moved to it. Anything else that differs (a register added
 or removed, a new cell without a name of its own) stops the ECO, since it
-cannot be brought across by name.
+cannot be brought across by name, unless a later session of the ECO adds it
+(--later).
 """
 import argparse
 import re
@@ -17,6 +18,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BOUNDARY = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram|fakeregfile|bsf_lane)")
 BUFFER = re.compile(r"^(BUF|HB)")
 GENERATED = re.compile(r"^_\d+_$")
+# a cell's function, without its drive and flavor, which synthesis chooses afresh in every run
+FUNCTION = re.compile(r"xp?\d+\w*$")
 
 
 def parse(path):
@@ -56,8 +59,8 @@ def parse(path):
 
 def clock_source(cells, drivers, inputs, net, depth=8):
     """where a clock net comes from: a port, a named cell's output, or the
-    structure of the unnamed cells in between, since synthesis numbers those
-    afresh in every run"""
+    structure of the unnamed cells in between, by their functions, since
+    synthesis numbers and sizes those afresh in every run"""
     while net not in inputs and net in drivers and BUFFER.match(cells[drivers[net][0]][0]):
         net = cells[drivers[net][0]][1]["A"]
     if net in inputs:
@@ -68,7 +71,7 @@ def clock_source(cells, drivers, inputs, net, depth=8):
     master, pins = cells[name]
     if not GENERATED.match(name) or depth == 0:
         return ("pin", name, pin)
-    return (master,) + tuple((input_pin, clock_source(cells, drivers, inputs, input_net, depth - 1))
+    return (FUNCTION.sub("", master),) + tuple((input_pin, clock_source(cells, drivers, inputs, input_net, depth - 1))
                              for input_pin, input_net in sorted(pins.items()) if input_pin not in OUTPUT_PINS)
 
 
@@ -77,6 +80,8 @@ def main():
     parser.add_argument("--release", required=True, help="netlist of the released RTL")
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--out", required=True, help="Tcl lists for the ECO session")
+    parser.add_argument("--later", action="append", default=[],
+                        help="a register of the patched netlist that a later session adds by a script of its own")
     args = parser.parse_args()
 
     old_inputs, old_cells, old_drivers = parse(args.release)
@@ -88,13 +93,18 @@ def main():
     def registers(cells):
         return {name for name, (master, _) in cells.items() if BOUNDARY.match(master) and not master.startswith("ICG")}
 
-    added = registers(new_cells) - registers(old_cells)
+    later = set(args.later)
+    missing = later - set(new_cells)
+    if missing:
+        problems.append(f"the patched netlist lacks {sorted(missing)}")
+    added = registers(new_cells) - registers(old_cells) - later
     removed = registers(old_cells) - registers(new_cells)
     if added or removed:
         problems.append(f"registers added {sorted(added)[:8]}, removed {sorted(removed)[:8]}")
 
     # new cells with names of their own, and their cones
-    roots = sorted(name for name in new_cells if name not in old_cells and not GENERATED.match(name))
+    roots = sorted(name for name in new_cells
+                   if name not in old_cells and name not in later and not GENERATED.match(name))
     if not roots:
         problems.append("the patched netlist has no new named cell")
     cone = {}
