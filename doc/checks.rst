@@ -153,7 +153,7 @@ idle power, release         the block's, the top's own and the lane's idle    ``
 
 The capture gate check runs the ``idle`` and ``gaps`` runs on the patched RTL with the module ``capture_gate`` (``scripts/checks/capture_gate.sv``). It counts the rising edges of the gate's output and those that arrive while the gate's enable is 0 and its test enable is 0, as the gate's latch holds it, and prints both. Each run must pass and give no such edge. The gate's clock stopping has no effect at the ports, so this check and the idle power check are the only ones that see a gate held open.
 
-The four-state start runs the testbench's ``xcheck`` run, in which no control output may be unknown after the resets, on the patched RTL and on the ECO's and the lane's final netlists with the kit's cell models. It passes on the RTL and fails on the netlists, on release 1.0's as on the ECO's, which ``signoff/pending`` lists. The scan flip-flops have no reset, so ``scan_out`` stays unknown until the chains are shifted. The AXI slave's address register, which has no reset either and is unknown until the first access, also reaches the register block's ``done`` flip-flop through gates that reconverge, so that ``done``, ``acknowledge`` and then the AXI responses turn unknown after reset, although ``request`` is 0 and the RTL leaves ``done`` at 0.
+The four-state start runs the testbench's ``xcheck`` run, in which no control output may be unknown after the resets, on the patched RTL and on the ECO's and the lane's final netlists with the kit's cell models. Both pass. On release 1.0's netlists and on those of the capture gate's first layout it failed, through the reset-less chain ends at ``scan_out`` and the configuration side's unknown state after a start that releases ``rst_cfg_n`` before ``clk_cfg`` runs, which release 1.1 mends (:doc:`eco`, A known start). On the RTL it passes with or without that mend, because an ``if`` on an unknown condition takes its ``else`` branch, so only the netlist run shows it.
 
 The hold-fix check of the ECO counts the cells of release 1.0's stages as at the top and gives the ECO's shift and functional sessions (``eco_shift.def``, ``eco_func.def``) their modes. The comparison with the release reads the summary lines of ``eco/release_power.txt``, copied from release 1.0's runs of ``check-power-lane`` and ``check-power-top``, and fails if any ratio is higher now.
 

@@ -108,42 +108,68 @@ L5  minor     The flat check's copy of the lane's exceptions   A generator write
 Release 1.1
 -----------
 
-The ECO of release 1.1 (:doc:`eco`) was checked in the same way before its layout (E1 to E6). The review of release 1.0 left the findings F1 to F3.
+The ECO of release 1.1 (:doc:`eco`) was checked in the same way before its layout (E1 to E6). The review of release 1.0 left the findings F1 to F3. The four-state start on the final netlists, which failed on release 1.0's and on the capture gate's first layout, led to E7 to E11.
 
-==  ========  ===============================================  ===============================================  ==========================
-id  severity  failing case                                     fix                                              test or run
-==  ========  ===============================================  ===============================================  ==========================
-E1  serious   The ingress gate at the root enabled by          The gate is cloned at the leaves of the ingress  sign-off slack of the ECO,
-              ``in_valid``: the port arrives 470 ps after the  tree, where its clock leads the registers by     run of record
-              registers' mean clock and the root gate's clock  about 130 ps, and the enable is buffered to the  ``record-02``
-              pin 412 ps ahead of it, so the enable misses     clones from amid them (:doc:`floorplan`,
-              setup at SS by 25 ps before any wire.            Ingress capture gate).
-E2  serious   A gate enabled by ``in_valid`` alone stops the   The enable is ``in_valid`` or either register    ``gaps`` (fails on that
-              clock while a beat waits in the skid register    holding a beat.                                  gate: link 1 word 1280
-              with ``in_valid`` low, so the held beat is                                                        wrong)
-              never moved on and a later beat overwrites it.
-E3  serious   A gate enabled by ``in_valid`` of the previous   The enable takes ``in_valid`` from the port in   every run, and ``gaps``
-              cycle loses the first beat after every idle      the cycle that the beat is taken.
-              spell, and every run but ``idle`` starts with
-              one.
-E4  minor     The gate's test enable inverted keeps it open    A monitor counts the gate's edges while its      ``check-gate-eco``,
-              in the functional mode. Nothing changes at the   enable is low in the ``idle`` and ``gaps``       ``check-gate-bad``
-              ports, and the mutant survives (draw 7 of the    runs.
-              ECO's draw).
-E5  minor     46 of the 50 leaf buffers of the capture         They are removed and listed under the frozen     sign-off ``frozen``
-              registers are left without a load once the       table's exceptions with the reason.
-              clones take their registers.
-E6  minor     The test enable taken from the existing          ``scan_mode`` gets a buffer of its own at its    sign-off ``electrical`` of
-              ``scan_mode`` buffer ran to six buffers across   pin and another amid the clones.                 ``eco-04`` and
-              the die at 585 ps of slew at SS (``eco-03``).                                                     ``record-02``
-F1  minor     Release 1.0's run of record passed the top's     Release 1.1's run of record is one ``make        ``record-02``
-              own checks only in a second run, after a fix of  signoff`` from a clean checkout.
-              the checks' generator.
-F2  minor     The SRAM and register-file clock lead was not    It is measured on the ECO's layout at SS and FF  ``make eco``,
-              measured again after the clock ECO of release    by ``clock_leads.tcl`` (:doc:`integration`,      ``record-02``
-              1.0.                                             SRAMs and register files).
-F3  minor     The style pass of release 1.0 covered the        The ECO's scripts, make files and checks are     ``record-02`` rebuilds
-              documents only.                                  written in the flow's style, and release 1.0's   release 1.0's layouts
-                                                               flow is left as it was, so that it rebuilds
-                                                               exactly.
-==  ========  ===============================================  ===============================================  ==========================
+===  ========  ===============================================  ===============================================  ==========================
+id   severity  failing case                                     fix                                              test or run
+===  ========  ===============================================  ===============================================  ==========================
+E1   serious   The ingress gate at the root enabled by          The gate is cloned at the leaves of the ingress  sign-off slack of the ECO,
+               ``in_valid``: the port arrives 470 ps after the  tree, where its clock leads the registers by     run of record
+               registers' mean clock and the root gate's clock  about 130 ps, and the enable is buffered to the  ``record-02``
+               pin 412 ps ahead of it, so the enable misses     clones from amid them (:doc:`floorplan`,
+               setup at SS by 25 ps before any wire.            Ingress capture gate).
+E2   serious   A gate enabled by ``in_valid`` alone stops the   The enable is ``in_valid`` or either register    ``gaps`` (fails on that
+               clock while a beat waits in the skid register    holding a beat.                                  gate: link 1 word 1280
+               with ``in_valid`` low, so the held beat is                                                        wrong)
+               never moved on and a later beat overwrites it.
+E3   serious   A gate enabled by ``in_valid`` of the previous   The enable takes ``in_valid`` from the port in   every run, and ``gaps``
+               cycle loses the first beat after every idle      the cycle that the beat is taken.
+               spell, and every run but ``idle`` starts with
+               one.
+E4   minor     The gate's test enable inverted keeps it open    A monitor counts the gate's edges while its      ``check-gate-eco``,
+               in the functional mode. Nothing changes at the   enable is low in the ``idle`` and ``gaps``       ``check-gate-bad``
+               ports, and the mutant survives (draw 7 of the    runs.
+               ECO's draw).
+E5   minor     46 of the 50 leaf buffers of the capture         They are removed and listed under the frozen     sign-off ``frozen``
+               registers are left without a load once the       table's exceptions with the reason.
+               clones take their registers.
+E6   minor     The test enable taken from the existing          ``scan_mode`` gets a buffer of its own at its    sign-off ``electrical`` of
+               ``scan_mode`` buffer ran to six buffers across   pin and another amid the clones.                 ``eco-04`` and
+               the die at 585 ps of slew at SS (``eco-03``).                                                     ``record-02``
+F1   minor     Release 1.0's run of record passed the top's     Release 1.1's run of record is one ``make        ``record-02``
+               own checks only in a second run, after a fix of  signoff`` from a clean checkout.
+               the checks' generator.
+F2   minor     The SRAM and register-file clock lead was not    It is measured on the ECO's layout at SS and FF  ``make eco``,
+               measured again after the clock ECO of release    by ``clock_leads.tcl`` (:doc:`integration`,      ``record-02``
+               1.0.                                             SRAMs and register files).
+F3   minor     The style pass of release 1.0 covered the        The ECO's scripts, make files and checks are     ``record-02`` rebuilds
+               documents only.                                  written in the flow's style, and release 1.0's   release 1.0's layouts
+                                                                flow is left as it was, so that it rebuilds
+                                                                exactly.
+E7   serious   The four-state start releases ``rst_cfg_n``      ``cfg_start``: the configuration side is held    ``check-xcheck-top``
+               with ``rst_clk_n``, so the configuration side's  in reset for the first two edges of ``clk_cfg``  (fails on release 1.0's
+               reset never acts with its clock running until    after the divider starts, and the register       netlists), ``resets``, run
+               the later configuration reset. After the core    block takes the slave's request only from the    of record ``record-03``
+               reset the slave's unknown request reaches the    edge after (:doc:`eco`, A known start).
+               register block, whose handshake stays unknown,
+               and so do the AXI responses. In silicon the
+               register block can take a random access. The
+               RTL hides it: an ``if`` on an unknown condition
+               takes its ``else`` branch.
+E8   minor     The registers at the ends of the chains have no  Each chain output port goes through an AND with  ``check-xcheck-top``,
+               reset, so ``scan_out`` is unknown in the         ``scan_en``.                                     ``check-scan-top``
+               functional mode, where the RTL ties it low.
+E9   minor     With ``cfg_started`` set one ``clk_cfg`` edge    Two edges, the synchronizer's depth.             ``check-xcheck-top`` on
+               after the divider starts, the configuration                                                       ``eco-06``'s layouts
+               reset's own synchronizer still held unknown
+               values when the reset was released, and the
+               start failed as before (``runs/eco-05.rst``).
+E10  minor     Holding the slave's calibration write as well    The calibration write is not held: its clock is  ``eco-05`` session figures
+               put ``cfg_started`` on the lane gates' enables   stopped until the configuration side is reset,
+               at the clock root: setup missed by 311 ps at     and the core reset holds the lane gates open
+               SS.                                              meanwhile.
+E11  minor     Synthesis of the patched RTL gave the capture    The first session splits such an OR so that the  ``eco-07`` session
+               gate's enable as one three-input OR with the     port passes a two-input OR alone.                figures, ``record-03``
+               port on it, 31.6 ps short at SS on the ECO's
+               second session.
+===  ========  ===============================================  ===============================================  ==========================

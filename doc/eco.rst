@@ -1,7 +1,7 @@
-Release 1.1: the ingress capture gate
-=====================================
+Release 1.1: the ingress capture gate and a known start
+=======================================================
 
-Release 1.1 is release 1.0 with one functional ECO on the top level. The ingress's 1,034 capture registers (the 512-bit beat and skid registers and their last, pass and start-of-stripe tags) take no clock edge while no beat is offered and none is held. The lane and every other part of the top are those of release 1.0, and the ECO is made on release 1.0's routed database.
+Release 1.1 is release 1.0 with one functional ECO on the top level, made on release 1.0's routed database. It has two parts. The ingress's 1,034 capture registers (the 512-bit beat and skid registers and their last, pass and start-of-stripe tags) take no clock edge while no beat is offered and none is held. And the top starts from a known state after its resets whatever the order in which they are released: the configuration side is reset when ``clk_cfg`` starts, and every chain output is held low outside the shift. The lane and every other part of the top are those of release 1.0.
 
 Why
 ---
@@ -21,6 +21,19 @@ A beat is offered in the cycle in which ``in_valid`` is high, so the gate passes
 
 The enable's ``in_valid`` term arrives 470 ps after the registers' mean clock, too late for the ingress's root gate. The gate is therefore cloned at the leaves of the ingress tree, where its clock arrives late enough, as derived in :doc:`floorplan` (Ingress capture gate).
 
+A known start
+-------------
+
+The four-state start (the testbench's ``xcheck`` run, :doc:`checks`) failed on release 1.0's final netlists and on the capture gate's first layout, although it passes on the RTL. Its sequence releases ``rst_clk_n``, ``rst_core_n`` and ``rst_cfg_n`` together, then applies the core reset alone and the configuration reset alone. Traced back on the netlists, the unknown values had three sources (``runs/eco-05.rst``):
+
+- ``scan_out``: the registers at the ends of the chains have no reset, so the chain outputs are unknown in the functional mode. The RTL ties ``scan_out`` low.
+- the configuration side: ``rst_cfg_n`` was released before ``clk_cfg`` ran, so the AXI slave and the configuration reset's own synchronizer held unknown values until the later configuration reset. The slave's request reached the register block after the core reset, and its ``done``, ``acknowledge`` and read-back state turned unknown and stayed so, since a counter that is unknown stays unknown. In silicon such a request is a random access to a register. The RTL hides it, because a condition that is unknown takes the ``else`` branch of an ``if``.
+- lane 0's link: the slave's unknown calibration write held the lane gates' enables unknown until the core reset, and at its start lane 0's ``clk_core`` edge came with an unknown level, which put unknown words on its link.
+
+The patch adds ``cfg_start`` to the clock and reset unit: two registers on the free branch of ``clk_core``, cleared by the divider's reset, that shift in a one where ``clk_cfg`` falls, as ``rst_core_cfg_n`` changes. Its second register is ``cfg_started``. Until it is set, the configuration side's reset is held, and ``bsf_top`` keeps the slave's request from the register block. The configuration side is thus reset by the first two edges of ``clk_cfg`` after every divider reset, the depth of its reset synchronizer, so that whatever the synchronizer held while the clock was stopped has left it before the reset is released (:doc:`spec`, Crossings, and :doc:`interface`, Resets). The calibration write is not held: until the configuration side is reset its clock is stopped, so it writes nothing, and the lane gates are held open by the core reset meanwhile.
+
+Each chain output port goes through an AND with ``scan_en``. In the shift it passes the chain, and outside it the port is low, as in the RTL (:doc:`spec`, Scan).
+
 The ECO flow
 ------------
 
@@ -34,14 +47,22 @@ synthesis                       the patched RTL, with the release's synthesis sc
 cones                           ``scripts/eco/cones.py`` compares the patched netlist with the release's. Each new
                                 named cell is a clock gate whose enable cone is traced back to registers and ports
                                 that the release holds by name, and each register whose clock now comes from it is
-                                listed. Any other difference stops the ECO.
+                                listed. The ``cfg_start`` registers, which the second session adds, are named to it.
+                                Any other difference stops the ECO.
 first session (``cones.tcl``)   on release 1.0's ``final.odb``: fill removed, the cone's cells added, the gate cloned
                                 at every leaf that clocks moved registers, the enable and test enable buffered to the
                                 clones, new cells placed with every released cell locked, touched nets routed again
-                                and extracted
+                                and extracted. An OR of more than two inputs on the enable is split so that the port
+                                passes a two-input OR alone, whatever shape synthesis gave the cone
+second session (``start.tcl``)  ``cfg_start``'s two scan registers and their logic beside the divider reset's
+                                synchronizer, stitched into the chain behind it; an OR (or NOR) with ``cfg_started``
+                                on every load of the configuration reset's synchronizer and of the slave's request but
+                                the chain and the request's own hold; an AND with the nearest ``scan_en`` net at each
+                                chain output port. New cells placed with the rest locked, routed and extracted
 repair sessions                 shift mode hold, then functional setup and hold, on the extracted wires; setup by
                                 buffering only and hold by delay cells, so no released cell is resized or moved
-finish                          fill, netlist, parasitics and GDS as for the release
+finish                          fill, netlist, parasitics and GDS as for the release; the chain table is the release's
+                                with the two ``cfg_start`` registers (``scripts/eco/scan_chains.py``)
 reports                         clock arrival by group of sinks and the SRAMs' clock lead, at SS and FF
 ==============================  =====================================================================================
 
@@ -50,7 +71,7 @@ The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. It includes th
 Tests
 -----
 
-The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and fails on the final netlists, as it does on release 1.0's, through reset-less registers that reach control outputs by reconvergent gates (``signoff/pending``, :doc:`checks`, Checks of the ECO). ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
+The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and on the ECO's final netlists. It fails on release 1.0's netlists and on those of the capture gate alone (`A known start`_), so on the netlists it is the test of ``cfg_start`` and of the chain outputs' gates. On the RTL it is not: release 1.0's RTL passes it without them, as it passes every run of the locked testbench. The ``resets`` run applies the divider reset in mid-traffic and reads a register as soon as it ends, which the configuration side's reset at the clock start must let through. ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
 
 Results
 -------

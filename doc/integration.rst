@@ -31,7 +31,7 @@ Reset sequence
 Every reset port is asynchronous and passes through a two-stage synchronizer in its own domain, so the reset ports have no timing budget. Each reset must be held low for at least 16 cycles of its domain's clock with that clock running.
 
 1. Hold ``rst_clk_n`` low until the PLL is locked, then release it. ``clk_cfg`` and ``clk_cfg_out`` start once it is released.
-2. Keep ``rst_cfg_n`` low for at least 16 cycles of ``clk_cfg_out`` after that, then release it together with the reset of the AXI master. Release ``rst_core_n`` once it has been low for at least 16 cycles of ``clk_core``. ``rst_core_n`` and ``rst_cfg_n`` can be released in either order.
+2. Keep ``rst_cfg_n`` low for at least 16 cycles of ``clk_cfg_out`` after that, then release it together with the reset of the AXI master. Release ``rst_core_n`` once it has been low for at least 16 cycles of ``clk_core``. ``rst_core_n`` and ``rst_cfg_n`` can be released in either order. From release 1.1 the configuration side is also reset by the first two edges of ``clk_cfg`` after ``rst_clk_n`` is released, so a sequence that releases ``rst_cfg_n`` with or before ``rst_clk_n`` leaves no unknown state behind; the AXI master must then be reset until ``clk_cfg_out`` has run for two cycles.
 3. Release each ``rst_tx<i>_n`` when link i's PHY is ready (see `Transmit links`_).
 4. Write the calibration tables, then ``FORMAT``, and then ``CTRL`` to enable the lanes.
 
@@ -40,8 +40,9 @@ Every port accepts a transfer in the first cycle after its reset in which its re
 ====================  ===========================================================================================
 reset alone           what the chip must do
 ====================  ===========================================================================================
-``rst_clk_n``         assert it only while the PLL is not locked. ``clk_cfg_out`` stops low meanwhile, and the
-                      configuration side keeps its state.
+``rst_clk_n``         assert it only while the PLL is not locked. ``clk_cfg_out`` stops low meanwhile. From
+                      release 1.1 the configuration side is reset when the clock starts again, so reset the AXI
+                      master with it, as for ``rst_cfg_n``.
 ``rst_core_n``        restart the stripe, because the tile in progress is cut on every link. Write ``FORMAT`` and
                       ``CTRL`` again, because the core reset clears the registers and disables every lane. The
                       calibration tables are not reset.
@@ -199,7 +200,8 @@ port           dir    width        function
 ``scan_en``    in     1            shift enable
 ``scan_in``    in     72           chain inputs, chain j of lane i on bit 8i + j, chain k of the top on
                                    bit 64 + k
-``scan_out``   out    72           chain outputs, in the same order
+``scan_out``   out    72           chain outputs, in the same order; low while ``scan_en`` is low
+                                   (release 1.1)
 =============  =====  ===========  ====================================================================
 
 =============  ==========  ================================  ==========================

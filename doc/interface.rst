@@ -191,6 +191,8 @@ register write meeting the start of the core reset          either done or not d
                                                             if the reset is seen first, else OKAY.
 access meeting the start of the configuration reset         abandoned. No response is sent, and the AXI master
                                                             must be reset with the slave.
+access in flight while ``rst_clk_n`` is applied             abandoned in the same way when ``clk_cfg`` starts
+                                                            again (release 1.1).
 calibration write meeting a tile for a disabled lane        no conflict, because a disabled lane's slice is
                                                             discarded
 ==========================================================  ====================================================
@@ -203,9 +205,11 @@ Each reset port is taken through a two-stage synchronizer in its own domain. Ass
 ====================  =========================================================================================
 reset alone           effect
 ====================  =========================================================================================
-``rst_clk_n``         ``clk_cfg`` and ``clk_cfg_out`` stop low. The configuration side holds its state, and the
-                      data path runs on. Applied only while the PLL is not locked, and released before
-                      ``rst_cfg_n``.
+``rst_clk_n``         ``clk_cfg`` and ``clk_cfg_out`` stop low, and the data path runs on. From release 1.1 the
+                      configuration side is reset by the first two edges of ``clk_cfg`` after release, as by
+                      ``rst_cfg_n``, and the register block takes no request from it until the edge after, so
+                      that it starts from a known state whatever the order in which the resets are released.
+                      Applied only while the PLL is not locked.
 ``rst_core_n``        clears the ingress, tile buffer state, calibration read side, registers (every lane is
                       disabled), every lane's core logic and every transmit FIFO on both sides. ``in_ready`` is
                       low. Register accesses and calibration reads complete with SLVERR (from at most two core
@@ -229,4 +233,4 @@ After any reset ends, every port accepts a transfer in the first cycle in which 
 Test ports
 ----------
 
-In the shift mode (``scan_mode`` and ``scan_en`` high) every register is clocked by ``clk_scan`` through the muxes at the clock roots, every root clock gate is held open, and every reset synchronizer output is held inactive. The 72 chains shift in parallel, eight in each lane and eight in the top. ``clk_cfg_out`` is taken ahead of the scan mux and is not defined in the shift mode. On return to the functional mode the state is undefined until every domain's reset has been applied.
+In the shift mode (``scan_mode`` and ``scan_en`` high) every register is clocked by ``clk_scan`` through the muxes at the clock roots, every root clock gate is held open, and every reset synchronizer output is held inactive. The 72 chains shift in parallel, eight in each lane and eight in the top. ``clk_cfg_out`` is taken ahead of the scan mux and is not defined in the shift mode. On return to the functional mode the state is undefined until every domain's reset has been applied. From release 1.1 every ``scan_out`` is held low while ``scan_en`` is low, in the functional mode and in the capture cycles, because the registers at the ends of the chains have no reset.

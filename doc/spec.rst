@@ -158,7 +158,13 @@ FIFO write-side reset state into ``clk_tx``   two-stage synchronizer, which hold
                                               write side has cleared
 ``clk_core`` and ``clk_cfg``                  synchronous and timed. Requests use a four-phase handshake whose
                                               request is one flip-flop, so a reset can never start a request
+start of ``clk_cfg`` (release 1.1)            ``cfg_start``, two flip-flops on the free branch of ``clk_core``,
+                                              cleared by the divider's reset, that shift in a one where ``clk_cfg``
+                                              falls. Until the second is set the configuration side's reset is
+                                              held and its request does not reach the register block
 ============================================  ======================================================================
+
+The configuration side holds no known state while ``clk_cfg`` is stopped, its reset synchronizer included, and a configuration reset applied then does not act. Release 1.1 therefore resets it by the first two edges of ``clk_cfg`` after the divider starts, the depth of its reset synchronizer, and the register block takes the slave's request only from the edge after (:doc:`eco`). Without this, a start that releases ``rst_cfg_n`` with ``rst_clk_n`` leaves the slave's request unknown after the core reset, and the register block can take it.
 
 Modes
 -----
@@ -231,7 +237,7 @@ The SRAM clock pins are taken from the tree about 60 ps ahead of the registers t
 Scan
 ----
 
-The design has full scan, with eight chains in each lane and eight at the top. All 72 chains shift in parallel, so they are balanced within 10% in length across the block. Flip-flops are swapped for ``SDFHx1`` after the floorplan and stitched by location after global placement. A chain that changes clock domain gets a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+The design has full scan, with eight chains in each lane and eight at the top. All 72 chains shift in parallel, so they are balanced within 10% in length across the block. Flip-flops are swapped for ``SDFHx1`` after the floorplan and stitched by location after global placement. A chain that changes clock domain gets a lockup latch (``DLLx1``). No chain ends on a synchronizer's first stage. Scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. The registers at the ends of the chains have no reset, so from release 1.1 each chain output goes through an AND with ``scan_en`` at its port, and every ``scan_out`` is low outside the shift, as in the RTL (:doc:`eco`).
 
 Timing budgets
 --------------
