@@ -15,7 +15,7 @@ gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bsf_top_func.sdc"]
+sdc = ["constraints/bsf_top_eco_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -5,7 +5,7 @@ ECO_RTL_PATCH := eco/bsf_top_rtl.patch
 ECO_TB_PATCH := eco/bsf_top_tb.patch
 
 bsf_top_eco_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(bsf_top_RTL))
-bsf_top_eco_SDC := $(bsf_top_SDC)
+bsf_top_eco_SDC := constraints/bsf_top_eco_func.sdc
 bsf_top_eco_SDC_SHIFT := $(bsf_top_SDC_SHIFT)
 bsf_top_eco_MACROS := $(bsf_top_MACROS)
 bsf_top_eco_RTL_ALL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SIM_RTL))
@@ -37,44 +37,44 @@ eco_scripts = $(addprefix flow/bsf_top_eco/,setup.tcl edit_lib.tcl) flow/bsf_top
 $(ECO_DIR)/cones.stamp: FORCE | $(ECO_DIR)/synth.v $(BUILD)/bsf_top/final.odb
 	@$(stamp) $@ $(BUILD)/bsf_top/synth.v $(ECO_DIR)/synth.v $(BUILD)/bsf_top/final.odb \
 	  $(foreach corner,SS FF,$(BUILD)/bsf_top/final_$(corner).spef) scripts/eco/cones.py flow/bsf_top_eco/cones.tcl \
-	  $(bsf_top_SDC) $(eco_scripts)
+	  $(bsf_top_eco_SDC) $(eco_scripts)
 
 $(ECO_DIR)/eco_cones.odb: $(ECO_DIR)/cones.stamp
 	@echo "cones of the patched RTL in the released top"
 	@python3 scripts/eco/cones.py --release $(BUILD)/bsf_top/synth.v --patched $(ECO_DIR)/synth.v --out $(ECO_DIR)/cones.tcl \
 	  --later 'u_clock_reset.cfg_start[0]$$_DFFE_PP_' --later 'u_clock_reset.cfg_start[1]$$_DFFE_PP_'
-	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/cones.tcl,$(BUILD)/bsf_top/final.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/eco_cones.log)
+	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/cones.tcl,$(BUILD)/bsf_top/final.odb,$@,$(bsf_top_eco_SDC),$(ECO_DIR)/eco_cones.log)
 	@grep -h '^eco:' $(ECO_DIR)/eco_cones.log
 	@cat $(ECO_DIR)/reports/eco_cones_figures.txt
 
 # the configuration side's start register and its gates, and the chain outputs' gates
 $(ECO_DIR)/start.stamp: FORCE | $(ECO_DIR)/eco_cones.odb
-	@$(stamp) $@ $(ECO_DIR)/eco_cones.odb flow/bsf_top_eco/start.tcl $(bsf_top_SDC) $(eco_scripts)
+	@$(stamp) $@ $(ECO_DIR)/eco_cones.odb flow/bsf_top_eco/start.tcl $(bsf_top_eco_SDC) $(eco_scripts)
 
 $(ECO_DIR)/eco_start.odb: $(ECO_DIR)/start.stamp
 	@echo "the configuration side's start and the chain outputs in the top's ECO"
-	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/start.tcl,$(ECO_DIR)/eco_cones.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/eco_start.log)
+	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/start.tcl,$(ECO_DIR)/eco_cones.odb,$@,$(bsf_top_eco_SDC),$(ECO_DIR)/eco_start.log)
 	@grep -h '^eco:' $(ECO_DIR)/eco_start.log
 	@cat $(ECO_DIR)/reports/eco_start_figures.txt
 
 # the shift mode's hold, then the functional mode's setup and hold, each on the wires of the session before
 $(ECO_DIR)/repair.stamp: FORCE | $(ECO_DIR)/eco_start.odb
-	@$(stamp) $@ $(ECO_DIR)/eco_start.odb flow/bsf_top_eco/repair.tcl $(bsf_top_SDC) $(bsf_top_SDC_SHIFT) $(eco_scripts)
+	@$(stamp) $@ $(ECO_DIR)/eco_start.odb flow/bsf_top_eco/repair.tcl $(bsf_top_eco_SDC) $(bsf_top_SDC_SHIFT) $(eco_scripts)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/repair.stamp
 	@echo "shift and functional timing of the top's ECO on its routed wires"
 	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_start.odb,$(ECO_DIR)/eco_shift.odb,$(bsf_top_SDC_SHIFT),$(ECO_DIR)/eco_shift.log)
-	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_shift.odb,$(ECO_DIR)/eco_func.odb,$(bsf_top_SDC),$(ECO_DIR)/eco_func.log)
+	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/repair.tcl,$(ECO_DIR)/eco_shift.odb,$(ECO_DIR)/eco_func.odb,$(bsf_top_eco_SDC),$(ECO_DIR)/eco_func.log)
 	@cp $(ECO_DIR)/eco_func.odb $@
 	@grep -h '^eco:' $(ECO_DIR)/eco_shift.log $(ECO_DIR)/eco_func.log
 	@grep -h 'wns\|hold_wns\|hold_share' $(ECO_DIR)/reports/eco_func_figures.txt
 
 $(ECO_DIR)/finish.stamp: FORCE | $(ECO_DIR)/eco.odb
-	@$(stamp) $@ $(ECO_DIR)/eco.odb $(bsf_top_SDC) $(eco_scripts) flow/lib/finish.tcl
+	@$(stamp) $@ $(ECO_DIR)/eco.odb $(bsf_top_eco_SDC) $(eco_scripts) flow/lib/finish.tcl
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.stamp
 	@echo "fill, netlist and parasitics of the top's ECO"
-	@$(call run_layout,bsf_top_eco,flow/lib/finish.tcl,$(ECO_DIR)/eco.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/finish.log)
+	@$(call run_layout,bsf_top_eco,flow/lib/finish.tcl,$(ECO_DIR)/eco.odb,$@,$(bsf_top_eco_SDC),$(ECO_DIR)/finish.log)
 	@python3 scripts/eco/scan_chains.py --release $(BUILD)/bsf_top/reports/scan_chains.rpt \
 	  --added $(ECO_DIR)/reports/eco_chain.txt --out $(ECO_DIR)/reports/scan_chains.rpt
 	@cat $(ECO_DIR)/reports/final_figures.txt
@@ -126,7 +126,7 @@ check-hold-eco:
 
 # clock arrival by group of sinks, and the SRAMs' lead on their units' registers, at SS and FF
 $(ECO_DIR)/reports/clock_leads_%.rpt: $(ECO_DIR)/final.odb flow/bsf_top_eco/clock_leads.tcl flow/bsf_top/tree_report.tcl
-	@$(call run_layout_corner,bsf_top_eco,flow/bsf_top_eco/clock_leads.tcl,$(ECO_DIR)/final.odb,$@,$(bsf_top_SDC),$(ECO_DIR)/clock_leads_$*.log,$*)
+	@$(call run_layout_corner,bsf_top_eco,flow/bsf_top_eco/clock_leads.tcl,$(ECO_DIR)/final.odb,$@,$(bsf_top_eco_SDC),$(ECO_DIR)/clock_leads_$*.log,$*)
 	@grep '^lead' $@
 
 eco: $(ECO_DIR)/reports/clock_leads_SS.rpt $(ECO_DIR)/reports/clock_leads_FF.rpt
@@ -227,9 +227,9 @@ ECO_HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 
 views-eco: $(ECO_HANDOFF)/MANIFEST.txt
 
-$(ECO_DIR)/views/view.sdc: $(ECO_DIR)/final.odb $(bsf_top_SDC)
+$(ECO_DIR)/views/view.sdc: $(ECO_DIR)/final.odb $(bsf_top_eco_SDC)
 	@mkdir -p $(@D)
-	@grep -v '^ *set_driving_cell' $(bsf_top_SDC) > $@
+	@grep -v '^ *set_driving_cell' $(bsf_top_eco_SDC) > $@
 
 $(ECO_DIR)/views/bsf_top_%.lib: $(ECO_DIR)/views/view.sdc
 	@echo "timing view of the ECO's top at $*"
@@ -254,7 +254,7 @@ $(ECO_HANDOFF)/bsf_top_%.spef: $(ECO_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(ECO_HANDOFF)/bsf_top_func.sdc: $(bsf_top_SDC)
+$(ECO_HANDOFF)/bsf_top_func.sdc: $(bsf_top_eco_SDC)
 $(ECO_HANDOFF)/bsf_top_shift.sdc: $(bsf_top_SDC_SHIFT)
 $(ECO_HANDOFF)/bsf_top_%.sdc: $(ECO_DIR)/final.odb $(bsf_top_MACROS) flow/lib/handoff_sdc.tcl
 	@echo "$* constraints of the ECO's top for the hand-off"

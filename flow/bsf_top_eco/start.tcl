@@ -10,9 +10,10 @@
 # (or NOR) with cfg_started's inverted output. The new registers are scan
 # registers, stitched into the chain behind the divider reset's synchronizer.
 #
-# Every chain output port then goes through an AND with scan_en, so that a chain
-# end without reset shows no unknown value at the port outside the shift. Each
-# gate stands at its port and takes scan_en from the nearest net of its tree.
+# Every chain output then goes through an AND with scan_en ahead of its port's
+# buffer, so that a chain end without reset shows no unknown value at the port
+# outside the shift. The gates take scan_en through a tree of their own from a
+# buffer at its pin.
 set corners {SS FF}
 source flow/lib/setup.tcl
 set ::clock_tree_built 1
@@ -29,14 +30,16 @@ source flow/bsf_top/eco_lib.tcl
 source flow/bsf_top_eco/edit_lib.tcl
 
 # names that the patched RTL's netlist gives the new registers, and the cells of this session
-set start_names {{u_clock_reset.cfg_start[0]$_DFFE_PP_} {u_clock_reset.cfg_start[1]$_DFFE_PP_}}
+set start_names {{u_clock_reset.cfg_start\[0\]$_DFFE_PP_} {u_clock_reset.cfg_start\[1\]$_DFFE_PP_}}
 set held_registers {
   {u_clock_reset.u_cfg_sync.stage2$_DFF_P_}
   {u_axi_slave.request$_DFFE_PP_}
 }
 set flop_master SDFHx4_ASAP7_75t_R
 set hold_gate_masters {OR2x4_ASAP7_75t_R NOR2x2_ASAP7_75t_R}
-set chain_gate_master AND2x6_ASAP7_75t_R
+set chain_gate_master AND2x2_ASAP7_75t_R
+set chain_enable_master BUFx12f_ASAP7_75t_L
+set chain_enable_group 12
 
 proc find_inst {name} {
   set inst [$::db_block findInst $name]
@@ -346,32 +349,58 @@ foreach name $held_registers {
 }
 puts "eco: cfg_start added, [llength $held_registers] registers held until cfg_started is set"
 
-# the chain outputs
-set scan_en_nets [tree_nets scan_en]
-set gates 0
+# The chain outputs. Each gate stands at its port's buffer and takes its
+# input. The gates' scan_en inputs are split in halves across their longer
+# side, each half with a buffer at its middle, until a group is small enough.
+proc grow {source loads master group prefix} {
+  set buffer [new_inst $master ${prefix}_[incr ::grow_index] [middle [lmap load $loads {[$load getInst] getLocation}]]]
+  set net [new_net [$buffer getName]_net]
+  attach [$buffer findITerm A] $source
+  attach [$buffer findITerm Y] $net
+  if {[llength $loads] <= $group} {
+    foreach load $loads {
+      attach $load $net
+    }
+    return
+  }
+  set xs [lmap load $loads {lindex [[$load getInst] getLocation] 0}]
+  set ys [lmap load $loads {lindex [[$load getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list compare_axis $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  grow $net [lrange $sorted 0 [expr {$half - 1}]] $master $group $prefix
+  grow $net [lrange $sorted $half end] $master $group $prefix
+}
+set grow_index 0
+
+set enables {}
 foreach bterm [$db_block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
   }
-  set port_net [$bterm getNet]
-  set driver [net_driver $port_net]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
+  set driver [net_driver [$bterm getNet]]
+  if {![is_buffer $driver]} {
+    error "eco: scan_out\[$bit\] is driven by [$driver getName], not by a buffer"
   }
-  set chain_net [new_net eco_scan_out_${bit}_chain]
-  shift_to $output $chain_net
-  set point [signal_point [list port [$bterm getName]]]
-  set gate [new_inst $chain_gate_master eco_scan_out_gate_$bit $point]
+  set input [$driver findITerm A]
+  set chain_net [$input getNet]
+  set gated [new_net eco_scan_out_${bit}_gated]
+  set gate [new_inst $chain_gate_master eco_scan_out_gate_$bit [$driver getLocation]]
   attach [$gate findITerm A] $chain_net
-  attach [$gate findITerm B] [nearest_net $scan_en_nets $point]
-  attach [$gate findITerm Y] $port_net
-  incr gates
+  attach [$gate findITerm Y] $gated
+  shift_to $input $gated
+  lappend enables [$gate findITerm B]
 }
+set gates [llength $enables]
 if {$gates != 72} {
   error "eco: $gates chain outputs gated, not 72"
 }
+set tap [new_inst $chain_enable_master eco_scan_en_buffer [signal_point {port scan_en}]]
+attach [$tap findITerm A] [[$db_block findBTerm scan_en] getNet]
+set tap_net [new_net eco_scan_en_buffer_net]
+attach [$tap findITerm Y] $tap_net
+grow $tap_net $enables $chain_enable_master $chain_enable_group eco_scan_out_enable
 puts "eco: $gates chain outputs held low outside the shift"
 
 # the chain that takes cfg_started: followed from its output to a port
@@ -383,7 +412,13 @@ proc chain_step {iterm} {
     return 1
   }
   if {[is_buffer $inst]} {
-    foreach load [net_loads [output_net $inst]] {
+    set out [output_net $inst]
+    foreach bterm [$out getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach load [net_loads $out] {
       if {[chain_step $load]} {
         return 1
       }
