@@ -57,8 +57,9 @@ first session (``cones.tcl``)   on release 1.0's ``final.odb``: fill removed, th
 second session (``start.tcl``)  ``cfg_start``'s two scan registers and their logic beside the divider reset's
                                 synchronizer, stitched into the chain behind it; an OR (or NOR) with ``cfg_started``
                                 on every load of the configuration reset's synchronizer and of the slave's request but
-                                the chain and the request's own hold; an AND with the nearest ``scan_en`` net at each
-                                chain output port. New cells placed with the rest locked, routed and extracted
+                                the chain and the request's own hold; an AND with ``scan_en`` ahead of each chain
+                                output port's buffer, ``scan_en`` reaching the 72 gates through a tree of its own from
+                                a buffer at its pin. New cells placed with the rest locked, routed and extracted
 repair sessions                 shift mode hold, then functional setup and hold, on the extracted wires; setup by
                                 buffering only and hold by delay cells, so no released cell is resized or moved
 finish                          fill, netlist, parasitics and GDS as for the release; the chain table is the release's
@@ -66,7 +67,7 @@ finish                          fill, netlist, parasitics and GDS as for the rel
 reports                         clock arrival by group of sinks and the SRAMs' clock lead, at SS and FF
 ==============================  =====================================================================================
 
-The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. It includes the top's locked limits unchanged, proves equivalence against the patched RTL's netlist, and keeps a ``[frozen]`` table against release 1.0's ``final.def``: ports, pins, pin order, outline, and the placement of every released cell. The 46 leaf buffers that the clones left without registers are removed and listed as exceptions, with their reason. Its goals record the cells added, removed, moved and resized.
+The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. Its functional constraints, ``constraints/bsf_top_eco_func.sdc``, are release 1.0's less the false path to the chain outputs, which the chain outputs' gates leave without a path; the ECO's layout sessions read them too, and the own checks read release 1.0's, whose extra false path finds no path to act on. It includes the top's locked limits unchanged, proves equivalence against the patched RTL's netlist, and keeps a ``[frozen]`` table against release 1.0's ``final.def``: ports, pins, pin order, outline, and the placement of every released cell. The 46 leaf buffers that the clones left without registers are removed and listed as exceptions, with their reason. Its goals record the cells added, removed, moved and resized.
 
 Tests
 -----

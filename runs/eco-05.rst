@@ -1,4 +1,4 @@
-eco-05 to eco-08: a known start for the top of release 1.1
+eco-05 to eco-09: a known start for the top of release 1.1
 ==========================================================
 
 The four-state start on the final netlists (``check-xcheck-top``) failed on the ECO's layout of ``record-02`` with 20 testbench errors and one link error, and the same on release 1.0's netlists. The failing run was traced on the ECO's final netlist of the build before this change (commit 8212125, flow as in ``record-02``): the testbench's ``xcheck`` run with a value dump of the top and of lane 0, and each unknown net followed back through the cells that drive it to the first register or port that holds an unknown. The tracing scripts were throw-away and are not kept.
@@ -30,7 +30,7 @@ that hold (32 core cycles), with the slave's request and calibration        pass
 write held from their loads until it ends
 ==========================================================================  ==============================
 
-The layout was then made with ``cfg_start`` in the RTL patch and a second session (``flow/bsf_top_eco/start.tcl``). The chain outputs' gates take ``scan_en`` rather than ``scan_mode``, because its tree reaches every edge of the die. Each run is ``make eco`` on release 1.0's ``final.odb``, eight threads, about one minute, with the figures of the ECO's own extraction.
+The layout was then made with ``cfg_start`` in the RTL patch and a second session (``flow/bsf_top_eco/start.tcl``). The chain outputs' gates take ``scan_en`` rather than ``scan_mode``, because its tree reaches every edge of the die. Each run is ``make eco`` on release 1.0's ``final.odb``, eight threads (eco-09 six), about one minute, with the figures of the ECO's own extraction.
 
 eco-05
 ------
@@ -68,4 +68,21 @@ eco-07
 eco-08
 ------
 
-The first session splits an OR of more than two inputs on the enable, so that the port's buffer passes a two-input OR alone. Figures after the finish: setup +5.4 ps at SS, hold +8.9 ps at FF, ``clk_cfg`` +26.3 ps, 37,039 cells and 4,696 flip-flops. The second session added 83 cells (2 registers, 6 gates of their logic, 2 ORs and 2 NORs of which one NOR is removed unused, 72 chain output gates), the repair sessions 29. Own checks on this build: the four-state start passes on the final netlists, the scan shift passes through all 72 chains (561 to 588 flip-flops), the shift capture proof passes on 40,624 pins, the capture gate check passes, and ``check-xcheck-bad`` still fails as it should. This is the flow of commit eeb2094, whose run of record is ``record-03``.
+The first session splits an OR of more than two inputs on the enable, so that the port's buffer passes a two-input OR alone. Figures after the finish: setup +5.4 ps at SS, hold +8.9 ps at FF, ``clk_cfg`` +26.3 ps, 37,039 cells and 4,696 flip-flops. The second session added 83 cells (2 registers, 6 gates of their logic, 2 ORs and 2 NORs of which one NOR is removed unused, 72 chain output gates), the repair sessions 29. Own checks on this build: the four-state start passes on the final netlists, the scan shift passes through all 72 chains (561 to 588 flip-flops), the shift capture proof passes on 40,624 pins, the capture gate check passes, and ``check-xcheck-bad`` still fails as it should. This is the flow of commit eeb2094.
+
+so-eco-08 and eco-09
+--------------------
+
+A whole sign-off of eco-08's build (``signoff run signoff/bsf_top_eco.toml -j 4``, without ``--record``) passed the lock, size, structure, design, crossings, RTL, frozen, placement, equivalence, coverage, grid, bench, slack, corners, clocks, constrained, SDC and macro checks, and failed three:
+
+::
+
+    FAIL  parasitics   7 of 40409 loaded nets have no or partial parasitics: _04598_, clknet_leaf_62__09066_,
+                       eco_cfg_start_0_n, ...  (instance u_clock_reset.cfg_start\[0\]$_DFFE_PP_:SI not found)
+    FAIL  electrical   slew/func/SS: 114 pins over; worst eco_scan_out_gate_63/B 0.3259 ns (at most 0.25);
+                       port_buffers: 72 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  exceptions   1 of 16 exceptions match no path in any mode: set_false_path at constraints/bsf_top_func.sdc:88
+
+The database names a bracketed register with its brackets escaped, and the session had named the two start registers without, so the parasitics did not reach them. Each chain output gate had taken ``scan_en`` from the nearest net of its tree, 33 to 99 um away, two of those nets with 56 loads each, and the gates drove the ports. The false path to the chain outputs matched nothing, since the gates leave them no path with ``scan_en`` at 0. Its mutant draw, on the patched RTL, caught 26 of 30 and 20 of 20, with the survivors 3, 7, 8 and 30 of ``record-02``. Its later items read a build that eco-09 had replaced meanwhile and are not counted.
+
+eco-09 names the start registers as the database does, puts each chain output gate (AND2x2) ahead of its port's buffer, at the buffer, and gives the gates' ``scan_en`` inputs a tree of their own: a BUFx12f at the ``scan_en`` pin and BUFx12f at the middles of halves of the gates, nine gates a leaf, 15 buffers. The ECO's functional constraints become ``constraints/bsf_top_eco_func.sdc``, release 1.0's less that false path. The second session added 99 cells. Figures after the finish: setup +5.4 ps at SS, hold +8.9 ps at FF, ``clk_cfg`` +26.4 ps, 37,055 cells; the four-state start passes on the final netlists. Sign-off of the failed items on this build (so-eco-09, ``--only parasitics,electrical,exceptions,constrained,sdc,equiv,frozen``) passed all seven. This is the flow of commit 92967be, whose run of record is ``record-03``.
