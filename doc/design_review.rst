@@ -136,7 +136,7 @@ E5   minor     46 of the 50 leaf buffers of the capture         They are removed
 E6   minor     The test enable taken from the existing          ``scan_mode`` gets a buffer of its own at its    sign-off ``electrical`` of
                ``scan_mode`` buffer ran to six buffers across   pin and another amid the clones.                 ``eco-04`` and
                the die at 585 ps of slew at SS (``eco-03``).                                                     ``record-02``
-F1   minor     Release 1.0's run of record passed the top's     Release 1.1's run of record is one ``make        ``record-02``
+F1   minor     Release 1.0's run of record passed the top's     Release 1.1's run of record is one ``make        ``record-03``
                own checks only in a second run, after a fix of  signoff`` from a clean checkout.
                the checks' generator.
 F2   minor     The SRAM and register-file clock lead was not    It is measured on the ECO's layout at SS and FF  ``make eco``,

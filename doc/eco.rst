@@ -77,22 +77,27 @@ The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO
 Results
 -------
 
-The run of record ``record-02`` (``runs/record-02.rst``) rebuilt release 1.0 and the ECO from a clean checkout. The ECO's sign-off passes with its frozen table.
+The run of record ``record-03`` (``runs/record-03.rst``) rebuilt release 1.0 and the ECO from a clean checkout of commit 92967be. The ECO's sign-off passes with its frozen table, and every own check passes on its layout, the four-state start on the final netlists among them. ``record-02`` had the capture gate alone.
 
-========================================  ==================  ==================
-figure                                    release 1.0         release 1.1
-========================================  ==================  ==================
-idle power, top's own logic               18.4%               11.3%
-idle power, block and lane                5.3%, 1.4%          3.6%, 1.4%
-setup slack at SS, sign-off               +17.3 ps            +17.4 ps
-capture gate enable at SS, sign-off                           +20.5 ps
-hold slack at FF, sign-off                +7.8 ps             +7.8 ps
-hold-fix share of the top                 5.98%               6.01%
-clk_core skew across the block            85.5 ps             93 ps
-flat timing, setup and hold               +6.1, +7.8 ps       +5.4, +4.4 ps
-cells added, removed, moved, resized                          91, 46, 0, 0
-mutants caught, control                   90%, 100%           86.7%, 100%
-========================================  ==================  ==================
+========================================  ==================  ==================  ==================
+figure                                    release 1.0         capture gate        release 1.1
+                                                              alone, record-02    (record-03)
+========================================  ==================  ==================  ==================
+idle power, top's own logic               18.4%               11.3%               11.4%
+idle power, block and lane                5.3%, 1.4%          3.6%, 1.4%          3.6%, 1.4%
+four-state start, final netlists          fails               fails               passes
+setup slack at SS, sign-off               +17.3 ps            +17.4 ps            +17.4 ps
+capture gate enable at SS, sign-off                           +20.5 ps            +24.3 ps
+``cfg_started`` to the slave, SS                                                  +27.4 ps
+hold slack at FF, sign-off                +7.8 ps             +7.8 ps             +7.8 ps
+hold-fix share of the top                 5.98%               6.01%               5.99%
+clk_core skew across the block            85.5 ps             93 ps               93 ps
+flat timing, setup and hold               +6.1, +7.8 ps       +5.4, +4.4 ps       +5.4, +4.3 ps
+cells added, removed, moved, resized                          91, 46, 0, 0        193, 46, 0, 0
+mutants caught, control                   90%, 100%           86.7%, 100%         86.7%, 100%
+========================================  ==================  ==================  ==================
+
+The new near-critical path of the known start is the configuration reset: from ``cfg_start[1]`` on a leaf of the free ``clk_core`` tree, through its OR with the reset synchronizer's output and the reset's fan-out, to the slave's state registers on ``clk_cfg``, within one ``clk_core`` period, since ``cfg_started`` changes only where ``clk_cfg`` falls. It has +27.4 ps at SS and +433.8 ps at FF in sign-off.
 
 The hand-off views of release 1.1's top are built by ``make views-eco`` into ``build/handoff/bsf_top_eco/``, under the top's own names. The lane's are release 1.0's.
 
@@ -104,4 +109,4 @@ The ECO leaves clocked in idle only logic that serves a function there:
 - the ingress's control registers and the trunk of its tree, which must take the first beat in its own cycle
 - the registers and status counters on the free branch of ``clk_core``, which answer configuration reads and count link events at any time
 - the AXI slave on ``clk_cfg``, which must take a request in the cycle it is offered
-- the clock and reset unit, with its synchronizers and the ``clk_cfg`` divider
+- the clock and reset unit, with its synchronizers, the ``clk_cfg`` divider and the two ``cfg_start`` registers

@@ -31,12 +31,12 @@ bsf_top  both        3,741           277.6                5.98
 Top of release 1.1
 ------------------
 
-Release 1.1's top is release 1.0's with the ECO of :doc:`eco`. Its shift-mode session added 27 delay cells and its functional session none. The table is that of ``make checks-eco`` in the run of record ``record-02`` (``runs/record-02.rst``), with sign-off's slack of the ECO's configuration. The two cells that release 1.0's last ECO session added first appear in the DEF of the ECO's shift session, so they count for the shift mode here, although release 1.0's table gives them to the functional mode.
+Release 1.1's top is release 1.0's with the ECO of :doc:`eco`. Its shift-mode session added 27 delay cells and its functional session two. The table is that of ``make checks-eco`` in the run of record ``record-03`` (``runs/record-03.rst``), with sign-off's slack of the ECO's configuration. The two cells that release 1.0's last ECO session added first appear in the DEF of the ECO's shift session, so they count for the shift mode here, although release 1.0's table gives them to the functional mode.
 
 ===========  =====  ==============  ===================  =========  ==================  ==================  ==================
 level        mode   hold-fix cells  hold-fix area (um2)  share (%)  hold slack SS (ps)  hold slack TT (ps)  hold slack FF (ps)
 ===========  =====  ==============  ===================  =========  ==================  ==================  ==================
-bsf_top_eco  func   3,251           241.3                5.18       +30.7               +17.2               +7.8
+bsf_top_eco  func   3,253           241.5                5.17       +30.7               +17.2               +7.8
 bsf_top_eco  shift  517             38.2                 0.82       +30.7               +17.2               +7.8
-bsf_top_eco  both   3,768           279.5                6.01
+bsf_top_eco  both   3,770           279.7                5.99
 ===========  =====  ==============  ===================  =========  ==================  ==================  ==================

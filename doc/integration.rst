@@ -132,7 +132,7 @@ In idle the eight lane gates and the calibration write gate are closed, because 
 - the AXI slave on ``clk_cfg``
 - in each lane on ``clk_tx``, the FIFO read side, the credit logic and the sender's control flip-flops. The sender's data register is loaded only when a word is sent.
 
-The figures below are standard-cell power, the total less the macro and pad groups. Release 1.1's come from the checks of the run of record ``record-02`` (``runs/record-02.rst``), the block's and the top's own from ``build/checks_eco/power/bsf_top/ratio.txt`` and the lane's from ``build/checks/power/bsf_lane/ratio.txt``. Release 1.0's come from the same check on the build of ``record-01`` and are kept in ``eco/release_power.txt``. The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. The top's own logic is every cell of the top outside the eight lanes, less the SRAMs, from the same sessions.
+The figures below are standard-cell power, the total less the macro and pad groups. Release 1.1's come from the checks of the run of record ``record-03`` (``runs/record-03.rst``), the block's and the top's own from ``build/checks_eco/power/bsf_top/ratio.txt`` and the lane's from ``build/checks/power/bsf_lane/ratio.txt``. Release 1.0's come from the same check on the build of ``record-01`` and are kept in ``eco/release_power.txt``. The lane's figures are those of lane 0, simulated in the block with the top as RTL, and the block's come from one session of the top's and the lanes' netlists. The top's own logic is every cell of the top outside the eight lanes, less the SRAMs, from the same sessions.
 
 ====================================  ==========  ============  ======  ==========  ============  ======
 level                                 release 1.1                       release 1.0
@@ -141,8 +141,8 @@ level                                 release 1.1                       release 
                                                   (mW)                              (mW)
 ====================================  ==========  ============  ======  ==========  ============  ======
 lane (lane 0)                         0.146       10.721        1.4%    0.146       10.721        1.4%
-whole block, top and eight lanes      4.009       110.352       3.6%    5.806       110.553       5.3%
-top's own logic, without the lanes    2.839       25.031        11.3%   4.636       25.232        18.4%
+whole block, top and eight lanes      4.016       110.246       3.6%    5.806       110.553       5.3%
+top's own logic, without the lanes    2.847       24.925        11.4%   4.636       25.232        18.4%
 ====================================  ==========  ============  ======  ==========  ============  ======
 
 The limit of 15% is judged on the lane, on the whole block and on the top's own logic, and in release 1.1 all three pass. In release 1.0 the top's own logic failed. ``check-power-release`` holds each of release 1.1's ratios to release 1.0's. In the block's sessions the eight lanes draw 1.170 mW in idle and 85.321 mW at full load.
@@ -153,26 +153,26 @@ The table below splits the top's own logic by the unit that each cell serves, fr
 unit                       cells   idle (mW)   full load     ratio   idle (mW),  full load
                                                (mW)                  1.0         (mW), 1.0
 =========================  ======  ==========  ============  ======  ==========  ============
-ingress                    5,447   0.295       5.265         5.6%    2.090       5.472
-tile buffers               14,359  0.005       13.079        0.0%    0.005       13.076
+ingress                    5,450   0.295       5.261         5.6%    2.090       5.472
+tile buffers               14,365  0.005       13.070        0.0%    0.005       13.076
 calibration store          2,230   0.001       0.339         0.3%    0.001       0.339
-registers and AXI slave    7,348   1.521       2.488         61.1%   1.521       2.488
-clock and reset            495     0.342       0.403         84.7%   0.341       0.403
-scan cells                 3,413   0.009       0.351         2.5%    0.005       0.347
-several units              1,685   0.557       1.868         29.8%   0.563       1.872
-lanes and ports only       1,936   0.109       1.237         8.8%    0.109       1.233
+registers and AXI slave    7,350   1.521       2.488         61.1%   1.521       2.488
+clock and reset            505     0.349       0.411         85.0%   0.341       0.403
+scan cells                 3,429   0.009       0.352         2.5%    0.005       0.347
+several units              1,686   0.558       1.868         29.8%   0.563       1.872
+lanes and ports only       2,000   0.109       1.137         9.6%    0.109       1.233
 tap cells                  7,880   0           0                     0           0
-top's own logic            44,793  2.839       25.031        11.3%   4.636       25.232
+top's own logic            44,895  2.847       24.925        11.4%   4.636       25.232
 =========================  ======  ==========  ============  ======  ==========  ============
 
-The capture gate takes 1.795 mW off the ingress's idle power. The register block and the AXI slave now draw more than half of the top's idle power. They stay on the free branch and on ``clk_cfg``, because they must take an AXI request in the cycle it is offered, answer reads and count link events at any time. A gate there would need enables from the AXI request path and from every lane's events, across the die, and is not part of release 1.1. The clock and reset unit keeps the synchronizers and the ``clk_cfg`` divider running. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
+The capture gate takes 1.795 mW off the ingress's idle power. With the known start, the clock and reset unit, which now holds the two ``cfg_start`` registers and their logic, idles at 0.349 mW against 0.342 mW in ``record-02``, and the row of lanes and ports, which holds the chain outputs' gates, draws 1.137 mW at full load against 1.237 mW, since the chain outputs no longer toggle outside the shift. The register block and the AXI slave now draw more than half of the top's idle power. They stay on the free branch and on ``clk_cfg``, because they must take an AXI request in the cycle it is offered, answer reads and count link events at any time. A gate there would need enables from the AXI request path and from every lane's events, across the die, and is not part of release 1.1. The clock and reset unit keeps the synchronizers and the ``clk_cfg`` divider running. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
 
 SRAMs and register files
 ------------------------
 
 The block is laid out and timed with the kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` views. They have no layout, so they are empty cells in the GDS, and their Liberty views are typical only. The constraints derate their cell delays by 10%, early and late, in place of the 5% of every other cell. Every figure that rests on these views is an estimate: the top's setup and hold slack on paths to and from the macros at SS and FF, the macros' read path of 218 ps clock to output, the lead of about 60 ps by which their clocks arrive ahead of their registers to cover their 50 ps input hold, and the macros' power above. The memories that replace them must keep the pin positions and outlines of these views, and their own timing views must be checked against the block's paths at every corner.
 
-The clock lead was measured again on release 1.1's layout, after the clock ECO of release 1.0 and the capture gate (``flow/bsf_top_eco/clock_leads.tcl``, ``build/bsf_top_eco/reports/clock_leads_SS.rpt`` and ``_FF.rpt`` of run ``record-02``). It is the mean ``clk_core`` arrival at the registers of the pin's tile buffer less the arrival at the pin, on late edges with the extracted wires and the derates. A calibration store's read clock is taken against the tile buffer of the same lane, which shares its gate. The register files' write clocks are on ``clk_cfg``, which no register of their unit shares, and their arrival is given instead.
+The clock lead was measured again on release 1.1's layout, after the clock ECO of release 1.0 and the capture gate (``flow/bsf_top_eco/clock_leads.tcl``, ``build/bsf_top_eco/reports/clock_leads_SS.rpt`` and ``_FF.rpt`` of run ``record-02``, and the same figures on the build of ``record-03``, written after that run). It is the mean ``clk_core`` arrival at the registers of the pin's tile buffer less the arrival at the pin, on late edges with the extracted wires and the derates. A calibration store's read clock is taken against the tile buffer of the same lane, which shares its gate. The register files' write clocks are on ``clk_cfg``, which no register of their unit shares, and their arrival is given instead.
 
 =====================================  ===================  ===================
 pins                                   SS (ps)              FF (ps)

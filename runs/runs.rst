@@ -55,6 +55,15 @@ eco-04      ECO, final      +5.4    0      +8.9     --        0      not kept   
 record-02   sign-off        +73.2   0      +13.3    --        0      3,239.3     run of record, lane: SIGNOFF PASS (``record-02.rst``)
 record-02   sign-off        +17.3   0      +7.8     --        0      4,640.8     run of record, release 1.0's top: SIGNOFF PASS (``record-02.rst``)
 record-02   sign-off        +17.4   0      +7.8     --        0      4,654.6     run of record, ECO: SIGNOFF PASS (``record-02.rst``)
+eco-05      ECO, start      -310.8  -2990  -29.4    --        0      not kept    start held on the lane gates' enables too (``eco-05.rst``)
+eco-06      ECO, final      +5.4    0      +8.9     --        0      not kept    start after one edge: four-state start fails (``eco-05.rst``)
+eco-07      ECO, start      -31.6   --     -29.2    --        0      not kept    enable as one OR3 from synthesis (``eco-05.rst``)
+eco-08      ECO, final      +5.4    0      +8.9     --        0      not kept    OR split, four-state start passes (``eco-05.rst``)
+so-eco-08   sign-off        +17.4   0      +7.8     --        --     not kept    slew, port buffers, names, one exception (``eco-05.rst``)
+eco-09      ECO, final      +5.4    0      +8.9     --        0      4,667.2     scan_en tree, gates ahead of port buffers (``eco-05.rst``)
+record-03   sign-off        +73.2   0      +13.3    --        0      3,239.3     run of record, lane: SIGNOFF PASS (``record-03.rst``)
+record-03   sign-off        +17.3   0      +7.8     --        0      4,640.8     run of record, release 1.0's top: SIGNOFF PASS (``record-03.rst``)
+record-03   sign-off        +17.4   0      +7.8     --        0      4,667.2     run of record, ECO: SIGNOFF PASS (``record-03.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.

@@ -40,16 +40,16 @@ bsf_top_eco,bench_idle_start_ns,106.1
 bsf_top_eco,bench_pixels_per_cycle,64
 bsf_top_eco,bench_workload_end_ns,40919.2
 bsf_top_eco,bench_workload_start_ns,38690.4
-bsf_top_eco,cell_area_um2,4654.64
+bsf_top_eco,cell_area_um2,4667.17
 bsf_top_eco,core_area_um2,98760
 bsf_top_eco,die_area_um2,100172
-bsf_top_eco,excepted_endpoints,5999
-bsf_top_eco,exceptions,16
-bsf_top_eco,hold_slack_ns,0.007757
+bsf_top_eco,excepted_endpoints,5929
+bsf_top_eco,exceptions,15
+bsf_top_eco,hold_slack_ns,0.007759
 bsf_top_eco,max_delays_ns,10.941
 bsf_top_eco,period_ns,0.941
-bsf_top_eco,power_mw,131.529
-bsf_top_eco,setup_slack_ns,0.017427
-bsf_top_eco,synth_cells,16318
-bsf_top_eco,timed_endpoints,30053
-bsf_top_eco,wire_length_um,582814
+bsf_top_eco,power_mw,131.535
+bsf_top_eco,setup_slack_ns,0.017379
+bsf_top_eco,synth_cells,16184
+bsf_top_eco,timed_endpoints,30061
+bsf_top_eco,wire_length_um,583625
