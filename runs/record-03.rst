@@ -72,6 +72,6 @@ latency bound   PASS, limit 40 cycles                     the same RTL assertion
 shift capture   4,491 pins proven                         40,624 pins proven
 ==============  ========================================  ============================================
 
-After the run, the SRAMs' clock leads were written on the same build (``make build/bsf_top_eco/reports/clock_leads_SS.rpt`` and ``_FF.rpt``); their figures are those of ``record-02`` (:doc:`../doc/integration`, SRAMs and register files). The hand-off views (``make views-eco``) were not built on this build.
+After the run, the SRAMs' clock leads were written on the same build (``make build/bsf_top_eco/reports/clock_leads_SS.rpt`` and ``_FF.rpt``); their figures are those of ``record-02`` (:doc:`../doc/integration`, SRAMs and register files). ``make views-eco`` then built release 1.1's hand-off views on the same build (``build/handoff/bsf_top_eco/``, with ``MANIFEST.txt``); each mode's constraints, read alone with the views at SS, TT and FF, gave no fault.
 
-Not run or not measured: DRC on the windows of the die that sign-off did not draw (840 of 1,050), the ECO's own checks at the lane level (the lane is release 1.0's), and a test on the RTL that sees ``cfg_start`` (the four-state start on the netlists is the one that does, :doc:`../doc/eco`, Tests).
+Not run or not measured: DRC on the windows of the die that sign-off did not draw (840 of 1,050), the ECO's own checks at the lane level (the lane is release 1.0's), and a test on the RTL that sees ``cfg_started`` left always set (only the four-state start on the netlists does, :doc:`../doc/eco`, Tests; ``runs/mutants.rst``).
