@@ -31,6 +31,7 @@ include flow/handoff.mk
 -include tools/sim.mk
 include scripts/checks/checks.mk
 include flow/bsf_top_eco/eco.mk
+include flow/spares/spares.mk
 -include ci.mk
 
 lane-synth: $(BUILD)/bsf_lane/synth.v
@@ -251,10 +252,10 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
 	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
-# every level from its sources to GDS with its whole sign-off, and the top's ECO on the released top with its
-# own; the top's own checks judge the ECO's layout, which is the top of the release. The lane goes first because
-# the top's runs judge the lane's. Every step runs, and the last line names those that failed.
-SIGNOFF_STEPS := lane-signoff checks-lane top-signoff eco-signoff checks-eco
+# every level from its sources to GDS, the top's ECO on the released top, and the spares in both; the sign-off
+# and own checks are release 1.2's, whose layouts are the release. The lane goes first because the top's runs
+# judge the lane's. Every step runs, and the last line names those that failed.
+SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares spares-top-signoff checks-top-spares check-spares-bad
 .PHONY: signoff
 signoff:
 	@failed=""; \

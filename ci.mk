@@ -1,12 +1,12 @@
 CI_OUT := $(BUILD)/constraints/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-early-lane ci-early-top check-floorplan check-floorplan-bad
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-spares ci-early-lane ci-early-top check-floorplan check-floorplan-bad
 
 # four groups side by side: the testbench and mutants of each level, the ECO's testbench, and the flow with the
 # checks of what it made; the ECO's patched copies are made first, since two groups read them. Every step runs,
 # and the last line counts them
-CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-gate-eco,check-gate-bad
+CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-gate-eco,check-gate-bad,ci-signoff-spares,check-spares-tiny
 comma := ,
 CI_STEPS := $(subst $(comma), ,$(CI_GROUPS))
 
@@ -42,6 +42,14 @@ ci-signoff-top:
 # the top's ECO: its patched RTL and testbench, in copies
 ci-signoff-eco: $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/bsf_top_eco
+
+# release 1.2's configurations hold the design and testbench of the lane's and the ECO's, which the steps above
+# judge, so only their own keys and the lock are checked here
+ci-signoff-spares:
+	signoff validate signoff/bsf_lane_spares.toml
+	signoff validate signoff/bsf_top_spares.toml
+	signoff run signoff/bsf_lane_spares.toml --only lock --out $(CI_OUT)/bsf_lane_spares
+	signoff run signoff/bsf_top_spares.toml --only lock --out $(CI_OUT)/bsf_top_spares
 
 ci-early-lane: $(BUILD)/bsf_lane/globalplace.def
 	signoff run signoff/bsf_lane.toml --early $< -j $(CI_JOBS) --out $(CI_OUT)/bsf_lane.early

@@ -157,35 +157,65 @@ The four-state start runs the testbench's ``xcheck`` run, in which no control ou
 
 The hold-fix check of the ECO counts the cells of release 1.0's stages as at the top and gives the ECO's shift and functional sessions (``eco_shift.def``, ``eco_func.def``) their modes. The comparison with the release reads the summary lines of ``eco/release_power.txt``, copied from release 1.0's runs of ``check-power-lane`` and ``check-power-top``, and fails if any ratio is higher now.
 
+Checks of release 1.2
+---------------------
+
+``make checks-lane-spares`` and ``make checks-top-spares`` run every check above on release 1.2's layouts (:doc:`floorplan`, Spare cells), with outputs in ``build/checks_spares/``, together with these:
+
+==========================  ================================================  =================================  ==========================
+check                       target                                            make target                        reads
+==========================  ================================================  =================================  ==========================
+spares                      every spare input tied by its cluster, every      ``check-spares-lane``,             final DEF, LEFs
+                            output open, each register within the reach of    ``check-spares-top``
+                            a spare flip-flop, spares 1.5% to 3% of the
+                            standard-cell area
+abstract                    the lane's abstract is release 1.0's              ``check-abstract-lane``            both LEFs
+floorplan                   the floorplan check on the final layout           ``check-floorplan-lane-spares``,   final DEF
+                                                                              ``check-floorplan-top-spares``
+hold fix                    as for release 1.0 and 1.1, the spares told       ``check-hold-lane-spares``,        DEF of each stage
+                            apart                                             ``check-hold-top-spares``
+idle power, release         each ratio at most 0.1 points over release 1.1's  ``check-power-spares``             ``ratio.txt`` of both
+==========================  ================================================  =================================  ==========================
+
+The spare check (``scripts/spares/spares.py``) reads the DEF and the LEFs in one pass. A spare is an instance named ``spare_<cluster>_<cell>``, and a register any other instance of a flip-flop master. Each input pin of a spare must be on a net whose one driver is a tie cell of the same cluster and whose other pins are inputs of that cluster's spares, each output pin must be on no net, and each cluster must hold a spare flip-flop. The reach is the Manhattan distance from each register's centre to the nearest spare flip-flop's, and the area share that of the spares and their ties in the standard-cell area (fill, taps and macros left out, spares counted). It writes the spare list of the hand-off.
+
+The hold-fix check leaves out every cell named ``spare_*`` from the hold-fix cells and counts it in the standard-cell area. The spares' delay cells are placed by name in the fill and tied, never inserted by hold repair, which names its buffers ``hold<N>`` and places them on the nets it mends. The shift capture proof takes a flip-flop whose clock pin holds a constant, such as a spare's tied low, as capturing nothing. The idle power comparison reads ``flow/spares/release_power.txt``, copied from release 1.1's run of record, and allows each ratio 0.1 points more, which bounds the spares' leakage. The floorplan check follows a chain through the AND gate that holds each of the top's chain outputs low outside the shift, when that gate's other input comes from ``scan_en`` through buffers alone.
+
 Bad inputs
 ----------
 
 The inputs are in ``tests/cases/checks_bad/``, but ``check-power-rows-bad`` edits a copy of the top's report in its own folder. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
 
-=======================  ==================================  ===================================================================
-make target              bad input                           expected failure
-=======================  ==================================  ===================================================================
-check-scan-bad           ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
-                                                             so chain 3 shifts through 362 flip-flops instead of 561
-check-hold-bad           ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
-check-power-bad          ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
-                                                             workload of ``check-power-lane``
-check-power-rows-bad     the full-load report of             the first ingress row deleted and the first ``clkbuf_*`` row cut
-                         ``check-power-top``, edited         short, so that two cells have no row and a line is not read, while
-                                                             the sums stay within 0.5%
-check-slvt-bad           ``slvt_heavy.v``                    two SLVT cells among four
-check-clocks-bad         ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
-check-flat-bad           ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
-check-latency-bad        ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
-                                                             missing and nothing fires on the longer lane
-check-capture-bad        ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
-                                                             cell, so exactly that flop's D pin is unproven
-check-exceptions-bad     ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
-                                                             generator of the lane's exceptions has no rule for
-check-power-release-bad  ``power_worse.txt``                 release 1.0's summary lines with the block's idle power raised
-                                                             from 5.806 to 6.106 mW
-check-xcheck-bad         the top's final netlist, edited     the D input of ``in_ready``'s flip-flop on an undriven net, so
-                                                             that ``in_ready`` stays unknown
-check-gate-bad           ``capture_gate_open.patch``         the capture gate's test enable inverted, so that it stays open in
-                                                             the functional mode
-=======================  ==================================  ===================================================================
+========================  ==================================  ===================================================================
+make target               bad input                           expected failure
+========================  ==================================  ===================================================================
+check-scan-bad            ``scan_shortcut.tcl``               flop 300 of the lane's chain 3 takes its scan input from flop 100,
+                                                              so chain 3 shifts through 362 flip-flops instead of 561
+check-hold-bad            ``hold_heavy.def``                  two hold buffers among four gates, 38% of the area
+check-power-bad           ``lane_gate_open.patch``            lane 0's clock gate held open in the idle run, measured against the
+                                                              workload of ``check-power-lane``
+check-power-rows-bad      the full-load report of             the first ingress row deleted and the first ``clkbuf_*`` row cut
+                          ``check-power-top``, edited         short, so that two cells have no row and a line is not read, while
+                                                              the sums stay within 0.5%
+check-slvt-bad            ``slvt_heavy.v``                    two SLVT cells among four
+check-clocks-bad          ``clock_late.sdc``                  ``clk_core`` reaches the lane 500 ps late, past the insertion limit
+check-flat-bad            ``setup_tight.sdc``                 500 ps more setup uncertainty on ``clk_core``
+check-latency-bad         ``lane_no_assertion.patch``         RTL whose lane has lost ``lane_latency``, so the assertion is
+                                                              missing and nothing fires on the longer lane
+check-capture-bad         ``scan_enable_low.tcl``             the lane's first scan flop by name takes ``SE`` from a tie-low
+                                                              cell, so exactly that flop's D pin is unproven
+check-exceptions-bad      ``lane_clock_groups.sdc``           clock groups added to the lane's functional constraints, which the
+                                                              generator of the lane's exceptions has no rule for
+check-power-release-bad   ``power_worse.txt``                 release 1.0's summary lines with the block's idle power raised
+                                                              from 5.806 to 6.106 mW
+check-xcheck-bad          the top's final netlist, edited     the D input of ``in_ready``'s flip-flop on an undriven net, so
+                                                              that ``in_ready`` stays unknown
+check-gate-bad            ``capture_gate_open.patch``         the capture gate's test enable inverted, so that it stays open in
+                                                              the functional mode
+check-spares-tiny         ``spares_bad/tiny.def``             a small layout of two clusters passes, and fails with one spare's
+                                                              clock pin taken off its tie net and with one cluster moved 200 um
+check-spares-bad          each level's final DEF, edited      the same two edits on release 1.2's layouts, moving every cluster
+                                                              whose flip-flops reach the worst register
+check-capture-spares-bad  ``spare_clocked.tcl``               the lane's first spare flip-flop takes a register's clock leaf
+                                                              with its ``SE`` still tied low, so exactly its D pin is unproven
+========================  ==================================  ===================================================================

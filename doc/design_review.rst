@@ -173,3 +173,33 @@ E11  minor     Synthesis of the patched RTL gave the capture    The first sessio
                port on it, 31.6 ps short at SS on the ECO's
                second session.
 ===  ========  ===============================================  ===============================================  ==========================
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels (:doc:`floorplan`, Spare cells). The review of release 1.1 left the finding F4, and S1 to S5 came up while the spares were added and checked.
+
+===  ========  ===============================================  ===============================================  ==========================
+id   severity  failing case                                     fix                                              test or run
+===  ========  ===============================================  ===============================================  ==========================
+F4   minor     A clean ``make signoff`` of release 1.1          ``make signoff`` runs only release 1.2's         run of record
+               repeated its run of record exactly, with every   sign-offs and own checks, and release 1.0's      ``record-04``
+               own check passing, but took a little over three  and 1.1's stay as targets of their own
+               hours on a shared machine.                       (``lane-signoff``, ``top-signoff``,
+                                                                ``eco-signoff``).
+S1   minor     The floorplan check, never run on release 1.1's  The chain trace passes an AND whose other input  ``check-floorplan-top-
+               top, stops every lane's chain at the AND gate    comes from ``scan_en`` through buffers.          spares`` on release 1.1's
+               that holds its output low outside the shift.                                                      and 1.2's tops
+S2   minor     The shift capture proof fails every spare        A flip-flop whose clock pin holds a constant     ``check-capture-lane``,
+               flip-flop, whose ``SE`` is tied low (72 in the   captures nothing and is proven by that.          ``check-capture-top``,
+               lane).                                                                                            ``check-capture-spares-
+                                                                                                                 bad``
+S3   minor     The hold-fix check counts the spares' delay      Cells named ``spare_*`` count as standard cells  ``check-hold-lane-spares``,
+               cells as hold fixes (48 in the lane).            and never as hold fixes.                         ``check-hold-top-spares``
+S4   minor     The idle power comparison fails any rise, and    Release 1.2 is compared with release 1.1's run   ``check-power-spares``
+               the spares' leakage is one.                      of record with 0.1 points allowed.
+S5   minor     Moving one cluster out of reach does not fail    The bad layout moves every cluster whose         ``check-spares-bad``,
+               the lane's spare check: every lane register      flip-flops reach the worst register, and a       ``check-spares-tiny``
+               lies within 25 um of two clusters.               small layout of two clusters shows the single
+                                                                move.
+===  ========  ===============================================  ===============================================  ==========================

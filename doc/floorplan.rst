@@ -237,6 +237,91 @@ A gate at the root cannot close before any wire is counted. The gate is therefor
 
 The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them.
 
+Spare cells
+-----------
+
+Release 1.2 places spare cells in the fill of both levels, so that a fault found after the masks are made can be mended by a change of the metal and via layers alone. The spares stand in clusters. Every cluster of a level holds the same mix, chosen from the gates that the level's synthesized netlist uses most (AO32x1 and INVx1 lead at both levels, then OA332x1 and OAI22x1 in the lane and AND2x2 and NOR2x1 at the top) and from what a fix of one or two gates needs. All are RVT, the flavor of the level's own flip-flops, at the top with the ingress's clock gate in its own LVT flavor.
+
+====================  ===========================  ====  ====  ==================================================
+cell                  master                       lane  top   use
+====================  ===========================  ====  ====  ==================================================
+``flop0`` to ``2``    SDFHx1_ASAP7_75t_R           3     3     register, the levels' own scan flop
+``icg0``              ICGx5_ASAP7_75t_L                  1     clock gate, as at the ingress's capture registers
+``ao0``               AO32x1_ASAP7_75t_R           1     1     the most used complex gate
+``aoi0``, ``oai0``    AOI22x1, OAI22x1 (RVT)       1, 1  1, 1  inverting complex gates
+``nand0``, ``nand1``  NAND2x1_ASAP7_75t_R          2     2
+``nor0``, ``nor1``    NOR2x1_ASAP7_75t_R           2     2
+``and0``, ``or0``     AND2x2, OR2x2 (RVT)          1, 1  1, 1
+``inv0``, ``inv1``    INVx2_ASAP7_75t_R            2     2
+``xor0`` / ``xnor0``  XOR2x2 / XNOR2x1 (RVT)       1     1     parity and compare
+``buf0``              BUFx4_ASAP7_75t_R            1     1     a new load far from its driver
+``delay0``, ``1``     HB2xp67_ASAP7_75t_R          2     2     hold, the delay cell of the levels' hold repair
+``tie0`` to ``2``     TIELOx1_ASAP7_75t_R          3     3     ties of the cluster's inputs
+====================  ===========================  ====  ====  ==================================================
+
+A cluster is 2.683 um2 in the lane and 3.018 um2 at the top, ties included. Each instance is named ``spare_<cluster>_<cell>`` (``spare_c07_flop1``), and its tie nets ``spare_<cluster>_tie<n>_net``. Every input of a spare, the flip-flop's clock, data, scan input and scan enable among them, is tied low by one of its cluster's three tie cells, which share the cluster's inputs in turn (at most 15 each), and every output is left open. No spare stands on a clock tree, a scan chain or a net of the function, so sign-off reads the spare flip-flops as registers with a constant clock and none of its checks needed a spare listed.
+
+Reach
+~~~~~
+
+A fix breaks a path near its end register, runs its driver's wire to the cluster, passes one or two spare gates and runs back to the register. A spare may serve a register as far as the detour still fits in the level's usual setup slack, which is taken as the median setup slack at SS over the level's registers on the released layout. The added delay is that of the old driver (an AO32x1) on the longer wire, of two NAND2x1 stages, and of both wires (Elmore, on the platform's signal wire of 0.0323 kohm and 0.173 fF per um), from the SS tables at the slews that each stage passes on (``scripts/spares/reach.py``).
+
+==================================  ====================  ====================
+figure                              lane                  top
+==================================  ====================  ====================
+registers (the start's)             4,491                 4,696
+usual setup slack at SS (median)    321.9 ps              203.0 ps
+added delay at 25 um, two gates     132.6 ps              132.6 ps
+added delay at 50 um, two gates     211.5 ps              211.5 ps
+reach from the slack                81 um                 47 um
+target                              25 um                 50 um
+reach used                          25 um                 47 um
+==================================  ====================  ====================
+
+The slew at the register stays under 145 ps up to 50 um, so x1 gates drive the reach at SS. Every register must lie within the reach used of a cluster's flip-flop, measured in Manhattan distance.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The places come from the released layout (``scripts/spares/plan.py``). A place is a grid point (2.16 um) around which the fill holds twice a cluster. Places are chosen first to cover every register within the reach used less 3 um, the most uncovered registers at a time, and then, up to 2% of the level's standard-cell area, where registers are densest and least served, no two closer than half the reach. Legalizing moves a spare up to 5 um in the lane and 10 um at the top.
+
+==========================  =============================  =============================
+figure                      lane                           top
+==========================  =============================  =============================
+clusters for the reach      14                             24
+clusters for the area       24                             31
+spares and tie cells        432 and 72                     589 and 93
+spare area                  64.4 um2, 1.95% of 3,303.7     93.6 um2, 1.97% of 4,760.7
+farthest register           19.98 um                       44.33 um
+==========================  =============================  =============================
+
+In the lane the clusters follow the registers. By the unit that most of its covered registers belong to, five clusters serve the dose path's rows along the south edge, four the dead-beam queue in the west, one the corner turn, one the bit planes and thirteen the transmit FIFO and the serializer, which hold half of the lane's registers. At the top, five serve the ingress, six the register block, whose 764 registers sit together in the middle of the spine, and twenty the tile buffers along the spine's channels, two or three each, whose registers also read the calibration stores. The clock and reset unit and the AXI slave lead no cluster, and their farthest registers lie 40.6 and 43.9 um from one.
+
+=====================  =========  ================  ==================
+unit                   registers  nearest clusters  farthest (um)
+=====================  =========  ================  ==================
+lane, own registers    222        9                 21.1
+``u_dose_path``        632        9                 18.8
+``u_dead_beam``        671        10                18.4
+``u_corner_turn``      299        7                 17.0
+``u_bitplane``         485        7                 13.8
+``u_tx_fifo``          2,106      15                17.4
+``u_tx_link``          74         8                 17.5
+top, ``u_ingress``     1,055      13                40.2
+``u_tile_buffer0-7``   333 each   6 to 8            32.9 to 43.9
+``u_regs``             764        6                 32.0
+``u_axi_slave``        97         8                 43.9
+``u_clock_reset``      116        17                40.6
+=====================  =========  ================  ==================
+
+.. image:: images/bsf_lane_spares.png
+   :width: 60%
+
+.. image:: images/bsf_top_spares.png
+   :width: 100%
+
+The maps show each level's registers (blue), its macros (grey) and its clusters (red), drawn from the spare check's list (``make spares-images``).
+
 Checks
 ------
 

@@ -215,6 +215,22 @@ bits           partition   flip-flops per chain              lockup latches per 
 
 The chain table of each level is its scan report, ``reports/scan_chains.rpt`` in ``build/bsf_lane`` and ``build/bsf_top``. The scan shift check of run ``record-01`` shifted all 72 chains with these lengths (``build/checks/scan/bsf_top/result.txt``), so a full shift of every chain takes 587 ``clk_scan`` cycles, and the shortest chain is 4.4% shorter than the longest. Every scan flip-flop is an ``SDFHx1``, whose only output is inverted, so a chain of odd length returns the complement of its input. Lockup latches and output buffers do not invert.
 
+Metal-only changes
+------------------
+
+Release 1.2 carries spare cells in both levels (:doc:`floorplan`, Spare cells), so that a fix found once the base layers are made can be done in the metal and via layers alone. A spare is found by its name (``spare_c07_nand0``) or from the hand-off's spare list, which gives its place. It is used by taking its inputs off the tie net, wiring them and its output into the function, and leaving the tie cell and the other spares as they are. A spare flip-flop's clock is taken from the nearest leaf of its domain's tree: the leaf buffer (``clkbuf_leaf_*``) nearest the spare whose registers the timer puts in the wanted clock, behind the same clock gate where the register joins a gated branch, and its ``CLK`` pin moved from the tie net to that leaf's net. One more load on a leaf of 20 to 30 sinks moves that leaf's arrival by a few ps, which the change must time. A spare flip-flop used in the function stays outside the scan chains, with ``SE`` and ``SI`` left tied low, unless the change also stitches it.
+
+The change is judged by a sign-off configuration of its own whose frozen table starts from release 1.2's ``final.def`` and keeps the base layers, so that every cell, fill included, stays in its place with its master. Any metal and via layer that carries signals may change: M1 to M6 in the lane, and M1 to M7 with the vias between them at the top. The top's V7, M8, V8 and M9 hold only the supply grid and are kept as well:
+
+::
+
+    [frozen]
+    start = "build/bsf_top_spares/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+    layers = ["V7", "M8", "V8", "M9"]
+
+A fix of one or two gates within the reach closes on a path with the level's usual setup slack. Slower paths need a shorter detour or a larger spare, and hold is mended with the clusters' delay cells.
+
 Hand-off views
 --------------
 
@@ -240,6 +256,8 @@ file                              content
 ================================  ===============================================================================
 
 The logs of the constraint sessions are kept in ``build/handoff/logs/`` and the check reports in ``build/handoff/check/``. Neither folder is delivered.
+
+Release 1.2 is delivered the same way from its own layouts, under ``build/handoff/release_1.2/bsf_lane/`` and ``build/handoff/release_1.2/bsf_top/`` (``make views-spares``). Each folder also holds ``<level>_spares.txt``, the list of the level's spares that the spare check writes: the spares of each cluster, then one line a spare with its cluster, instance, master, centre in um and tie cells. The manifest covers it. The top's timing views and checks read the lane of release 1.2, whose abstract is release 1.0's exactly.
 
 Constraints
 ~~~~~~~~~~~

@@ -305,6 +305,29 @@ def trace_chains(design, lef_pins, own_first):
                 return by_pin[(name, pin)]
         return None
 
+    # a chain output held low outside the shift: an AND whose other input comes from scan_en through buffers
+    def held_by_scan_en(component, pin):
+        master = components.get(component, {}).get("master", "")
+        if not master.startswith("AND2") or pin != "A":
+            return False
+        net = by_pin.get((component, "B"))
+        for _ in range(64):
+            if net is None:
+                return False
+            terminals = design["nets"].get(net, [])
+            if ("PIN", "scan_en") in terminals:
+                return True
+            drivers = [name for name, driver_pin in terminals if name != "PIN"
+                       and lef_pins.get(components.get(name, {}).get("master", ""), {}).get(driver_pin) == "OUTPUT"]
+            if len(drivers) != 1 or not components[drivers[0]]["master"].startswith("BUF"):
+                return False
+            net = by_pin.get((drivers[0], "A"))
+        return False
+
+    def passes(component, pin):
+        master = components.get(component, {}).get("master", "")
+        return (re.match(r"(BUF|HB|INV)", master) and lef_pins.get(master, {}).get(pin) == "INPUT") or held_by_scan_en(component, pin)
+
     def successors(net, depth=0):
         found = []
         for component, pin in design["nets"].get(net, []):
@@ -317,7 +340,7 @@ def trace_chains(design, lef_pins, own_first):
                 found.append(("flop", component))
             elif master.startswith("DLL") and pin == "D":
                 found.append(("latch", component))
-            elif re.match(r"(BUF|HB|INV)", master) and lef_pins.get(master, {}).get(pin) == "INPUT" and depth < 64:
+            elif passes(component, pin) and depth < 64:
                 following = output_net(component)
                 if following:
                     found.extend(successors(following, depth + 1))
@@ -327,8 +350,7 @@ def trace_chains(design, lef_pins, own_first):
         for component, pin in design["nets"].get(net, []):
             if (component, pin) == wanted:
                 return True
-            master = components.get(component, {}).get("master", "")
-            if re.match(r"(BUF|HB|INV)", master) and lef_pins.get(master, {}).get(pin) == "INPUT" and depth < 64:
+            if passes(component, pin) and depth < 64:
                 following = output_net(component)
                 if following and reaches(following, wanted, depth + 1):
                     return True

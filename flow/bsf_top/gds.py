@@ -46,6 +46,9 @@ renamed = [cell.name for cell in layout.each_cell() if "$" in cell.name and not 
 if renamed:
     sys.exit(f"gds: {len(renamed)} cells renamed in the merge, such as {' '.join(renamed[:5])}")
 
-layout.write(out)
+# without time stamps, so that a rebuild gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: {out}, top cell {top.name}, {top.child_instances()} instances, "
       f"{len(list(top.each_child_cell()))} masters, abstract {' '.join(sorted(abstract))}")

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest share in percent")
     parser.add_argument("--signoff", help="sign-off's report.json of the same layout")
     parser.add_argument("--table", help="reStructuredText table to write")
+    parser.add_argument("--spare-prefix", help="names of spare cells, which are counted as standard cells and never as hold fixes")
     args = parser.parse_args()
 
     sizes, blocks = read_lef_sizes(args.lef)
@@ -78,12 +79,19 @@ def main():
 
     area = 0.0
     hold = {}
+    spare_delay = 0
     for name, master in final.items():
         if master in blocks or NOT_LOGIC.match(master):
             continue
         area += sizes[master]
+        # spares are placed by name in the fill, never by hold repair
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            spare_delay += bool(DELAY_CELL.match(master))
+            continue
         if is_hold_fix(name, master):
             hold[name] = sizes[master]
+    if args.spare_prefix and not any(name.startswith(args.spare_prefix) for name in final):
+        sys.exit(f"hold fix: no cell named {args.spare_prefix}* in {args.final_def}")
     if area == 0.0:
         sys.exit(f"hold fix: no standard cells in {args.final_def}")
     hold_area = sum(hold.values())
@@ -151,6 +159,8 @@ def main():
         if worst and worst[0] < 0:
             failures.append("negative hold slack")
     figure = f"{len(hold):,} cells, {hold_area:.1f} um2, {share:.2f}% of {area:,.1f} um2 (limit {args.limit:g}%)"
+    if args.spare_prefix:
+        figure += f", {spare_delay} spare delay cells not counted"
     if worst:
         figure += f", worst hold slack {worst[0]:+.1f} ps ({worst[1]} {worst[2]})"
     if failures:

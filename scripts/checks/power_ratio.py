@@ -110,8 +110,8 @@ def compare(args):
         idle, load = summary_ratio(args.changed, name)
         idle_before, load_before = summary_ratio(args.before, name)
         share, share_before = 100.0 * idle / load, 100.0 * idle_before / load_before
-        lines.append(f"{name} {share:.2f}% against {share_before:.2f}%")
-        if share > share_before:
+        lines.append(f"{name} {share:.2f}% against {share_before:.2f}% (idle {1e3 * (idle - idle_before):+.0f} uW)")
+        if share > share_before + args.margin:
             failures.append(f"{name} is worse")
     summary = "; ".join(lines)
     if failures:
@@ -148,6 +148,7 @@ def main():
     against.add_argument("--changed", required=True, help="ratio.txt of the changed layout")
     against.add_argument("--before", required=True, help="ratio.txt of the release")
     against.add_argument("--names", nargs="+", required=True, help="names of the summary lines to compare")
+    against.add_argument("--margin", type=float, default=0.0, help="percentage points that a ratio may rise by")
     args = parser.parse_args()
     if args.command == "compare":
         return compare(args)

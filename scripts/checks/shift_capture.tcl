@@ -153,6 +153,7 @@ if {![llength $hold_false_paths]} {
 
 set masters {}
 set failing_pins 0
+set still_clocks 0
 foreach name [lsort [dict keys $ends]] {
   set pin [dict get $ends $name]
   set cell [get_cells -of_objects $pin]
@@ -175,8 +176,12 @@ foreach name [lsort [dict keys $ends]] {
     lappend reasons $fault
   }
 
+  # a flop whose clock pin is held constant, such as a spare tied low, captures nothing
+  set clock_pins [get_pins -quiet -of_objects $cell -filter "is_clock"]
   set enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
-  if {[llength $enable] != 1} {
+  if {[llength $clock_pins] == 1 && [sta::pin_sim_logic_value $clock_pins] in {0 1}} {
+    incr still_clocks
+  } elseif {[llength $enable] != 1} {
     lappend reasons "no SE pin"
   } elseif {[set value [sta::pin_sim_logic_value $enable]] ne "1"} {
     lappend reasons "SE is $value"
@@ -204,7 +209,7 @@ if {$failing_pins || [llength $failures] || !$count} {
   puts $out "shift capture $name: FAIL, [join $reasons {; }]"
 } else {
   puts $out "shift capture $name: PASS, $count pins under hold false paths, on [llength $master_names] masters that ignore\
-    them while SE is 1, with SE at 1 on every flop"
+    them while SE is 1, with SE at 1 on every flop but $still_clocks whose clock is held constant"
 }
 close $out
 file rename -force $::env(FLOW_OUT).tmp $::env(FLOW_OUT)
