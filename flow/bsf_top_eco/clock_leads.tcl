@@ -1,5 +1,4 @@
-# clock arrival of every group of sinks, and the lead of each SRAM and register
-# file clock pin on its unit's registers, at one corner on the extracted wires
+# clock arrivals by sink group, and each macro pin's lead on its unit's registers
 source flow/lib/setup.tcl
 set ::clock_tree_built 1
 source flow/lib/stage.tcl

@@ -1,9 +1,6 @@
-# ECO, first session: the patched RTL's cones in the released routed database
-# The new clock gate is cloned at every leaf of the tree that drives registers
-# moved to it. Each clone takes the leaf buffer's input, so that its registers
-# keep the leaf buffer's place in the tree, and the leaf buffer keeps the
-# registers that stay on the free clock, or goes where none stay. The gates'
-# enable and test enable reach the clones through buffers near them.
+# patched cones in the released top
+# the new clock gate is cloned at each leaf buffer of its registers, on the
+# leaf's input, so the registers keep their place in the tree
 set corners {SS FF}
 source flow/lib/setup.tcl
 set ::clock_tree_built 1

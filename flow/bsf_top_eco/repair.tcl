@@ -1,7 +1,5 @@
-# ECO, later sessions: timing of one mode repaired on the extracted wires
-# Setup is repaired by buffering alone and hold by delay cells, so that no
-# released cell is resized, moved or removed. The new cells are placed with
-# every other cell locked, and the nets touched are routed again.
+# timing repair of one mode on the extracted wires
+# buffering and delay cells only, so no released cell is resized or moved
 set corners {SS FF}
 source flow/lib/setup.tcl
 set ::clock_tree_built 1

@@ -1,19 +1,4 @@
-# ECO, second session: the configuration side's start, and the chain outputs
-# held low outside the shift
-#
-# The patched RTL adds cfg_start to the clock and reset unit: two registers of
-# the free core clock, cleared by the divider's reset, that shift in a one
-# where clk_cfg falls; cfg_started is the second. Until it is set, the
-# configuration side's reset is held, and the slave's request does not reach
-# the register block. Each of these two registers keeps its output for the
-# scan chain and for its own hold, and every other load takes it through an OR
-# (or NOR) with cfg_started's inverted output. The new registers are scan
-# registers, stitched into the chain behind the divider reset's synchronizer.
-#
-# Every chain output then goes through an AND with scan_en ahead of its port's
-# buffer, so that a chain end without reset shows no unknown value at the port
-# outside the shift. The gates take scan_en through a tree of their own from a
-# buffer at its pin.
+# known start of the configuration side, and chain outputs gated by scan_en
 set corners {SS FF}
 source flow/lib/setup.tcl
 set ::clock_tree_built 1

@@ -1,9 +1,5 @@
 # spare clusters in the fill of a released routed level
-#
-# Every released cell stays LOCKED while the spares are legalized into the
-# rows freed of fill, so only the spares move. Each spare input takes a tie
-# cell of its own cluster and each output stays open, and only the tie nets
-# are new to the router.
+# released cells stay LOCKED through legalization, so only the spares move
 set corners {SS FF}
 source flow/lib/setup.tcl
 set ::clock_tree_built 1

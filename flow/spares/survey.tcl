@@ -1,5 +1,4 @@
-# registers with their place and setup slack at SS, and the rows' fill, of a
-# released routed level
+# register places, setup slack and fill of a released level
 source flow/lib/setup.tcl
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
