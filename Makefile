@@ -255,7 +255,7 @@ lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
 # every level from its sources to GDS, the top's ECO on the released top, and the spares in both; the sign-off
 # and own checks are release 1.2's, whose layouts are the release. The lane goes first because the top's runs
 # judge the lane's. Every step runs, and the last line names those that failed.
-SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares spares-top-signoff checks-top-spares check-spares-bad
+SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares spares-top-signoff checks-top-spares check-spares-bad release-sums
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -264,6 +264,12 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed"
+
+# checksums of every release's layout, netlist and GDS, so that a rebuild can be compared with a run of record
+RELEASE_LEVELS := bsf_lane bsf_top bsf_top_eco bsf_lane_spares bsf_top_spares
+.PHONY: release-sums
+release-sums: $(foreach level,$(RELEASE_LEVELS),$(BUILD)/$(level)/final.gds)
+	@cd $(BUILD) && md5sum $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level)/final.,def v gds)) | tee release_sums.txt
 
 define draw_layout
 @mkdir -p $(dir $(3))
