@@ -76,3 +76,14 @@ define run_check_sim
 $(POPPY) sim --timescale 1ns/1ps --threads 4 $(foreach top,$(1),--top $(top)) $(4) $(2) > $(3) 2>&1; \
   echo "simulator exit $$?" >> $(3)
 endef
+
+# A run from a random start: every variable under the top's instance, the SRAM models' words and the clock gate
+# cells' latches among them, is drawn from the seed, while the testbench keeps four states and the top's inputs
+# are taken as 0 where they are unknown. One thread a run, so that the seeds can run side by side.
+# $(1) seed, $(2) files, $(3) log, $(4) more options
+define run_random_start_sim
+$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top bsf_tb --two-state=random:$(1) --two-state-module bsf_top \
+  $(4) $(2) > $(3) 2>&1; \
+  echo "simulator exit $$?" >> $(3); \
+  echo "failed assertions $$(grep -c 'ProcAssertFail' $(3))" >> $(3)
+endef
