@@ -31,6 +31,7 @@ include flow/handoff.mk
 -include tools/sim.mk
 include scripts/checks/checks.mk
 include flow/bsf_top_eco/eco.mk
+include flow/bsf_top_eco/random_start.mk
 include flow/spares/spares.mk
 -include ci.mk
 

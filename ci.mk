@@ -3,10 +3,10 @@ CI_JOBS ?= 4
 
 .PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-spares ci-early-lane ci-early-top check-floorplan check-floorplan-bad
 
-# four groups side by side: the testbench and mutants of each level, the ECO's testbench, and the flow with the
-# checks of what it made; the ECO's patched copies are made first, since two groups read them. Every step runs,
-# and the last line counts them
-CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-gate-eco,check-gate-bad,ci-signoff-spares,check-spares-tiny
+# four groups side by side: the testbench and mutants of each level, the ECO's testbench with its random start,
+# and the flow with the checks of what it made; the ECO's patched copies are made first, since two groups read
+# them. Every step runs, and the last line counts them
+CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco,check-random-start,check-random-start-bad ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-gate-eco,check-gate-bad,ci-signoff-spares,check-spares-tiny
 comma := ,
 CI_STEPS := $(subst $(comma), ,$(CI_GROUPS))
 
