@@ -131,8 +131,8 @@ check-spares-top:
 	@$(call check_spares,bsf_top,$(SPARES_TOP)/final.def,$(SPARES_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef \
 	  fakeregfile_128x64.lef) $(SPARES_LANE)/views/bsf_lane.lef,$$(cat $(SPARES_TOP)/reach_um.txt),$(SPARES_CHECKS_DIR)/spares)
 
-# the lane's abstract, which the top's database holds, is release 1.0's
-check-abstract-lane:
+# the lane's abstract, which the top's database holds, is release 1.0's; make signoff builds only release 1.2's
+check-abstract-lane: $(BUILD)/bsf_lane/views/bsf_lane.lef
 	@$(call checks_need,$(SPARES_LANE)/views/bsf_lane.lef $(BUILD)/bsf_lane/views/bsf_lane.lef)
 	@if cmp -s $(SPARES_LANE)/views/bsf_lane.lef $(BUILD)/bsf_lane/views/bsf_lane.lef; then \
 	  echo "abstract of release 1.2's lane: PASS, the same as release 1.0's"; \
