@@ -72,7 +72,23 @@ The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. Its functional
 Tests
 -----
 
-The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and on the ECO's final netlists. It fails on release 1.0's netlists and on those of the capture gate alone (`A known start`_), so on the netlists it is the test of ``cfg_start`` and of the chain outputs' gates. On the RTL it is not: release 1.0's RTL passes it without them, as it passes every run of the locked testbench. The ``resets`` run applies the divider reset in mid-traffic and reads a register as soon as it ends, which the configuration side's reset at the clock start must let through. ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
+The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO's sign-off, with one more test, ``gaps``, from the testbench patch. Sign-off takes twelve runs at most, so in the ECO's testbench the ``gates`` run goes on with the ``gaps`` test after its own, and ``+test=gaps`` runs it alone. It offers beats after an idle spell of several hundred cycles, every other cycle, and in bursts of one to three beats with gaps of one to 25 cycles. It raises ``in_valid`` in the first cycle after ``rst_core_n`` is released and in the first cycle after the ingress has emptied, and it checks ``in_ready`` in every cycle. It fails on an ingress whose capture registers are clocked only while ``in_valid`` is high, which no other run catches. The scan shift simulation through all 72 chains runs on the ECO's netlist among its own checks. The four-state start passes on the patched RTL and on the ECO's final netlists. It fails on release 1.0's netlists and on those of the capture gate alone (`A known start`_), so on the netlists it is the test of ``cfg_start`` and of the chain outputs' gates. On the RTL it is not: release 1.0's RTL passes it without them, as it passes every run of the locked testbench. On the RTL, the known start is seen by the random start below. The ``resets`` run applies the divider reset in mid-traffic and reads a register as soon as it ends, which the configuration side's reset at the clock start must let through. ``check-gate-eco`` counts the capture gate's edges while its enable is low, which nothing at the ports shows, and the mutants are drawn from the patched top (``runs/mutants.rst``).
+
+A random start
+~~~~~~~~~~~~~~
+
+``make check-random-start`` runs the ``randstart`` test of ``eco/bsf_top_tb_random.patch``, applied after the testbench patch, on the patched RTL from a random start, over seeds 1 to 8. The simulator draws every variable under ``bsf_top`` from the seed. This covers the registers with and without reset, every word of the SRAM and register file models, and the latches of the clock gate cells. The testbench stays in four states, and an unknown input is taken as 0 inside the top. The test releases ``rst_cfg_n`` before the first ``clk_core`` edge, the core and link resets 72 cycles later and ``rst_clk_n`` 24 cycles after them, so the configuration side's reset synchronizer still holds its drawn value when ``clk_cfg`` starts. It reads every register before the first write and fails on a response with no access running. It then runs the whole ``resets`` test, and it ends with a read held across a divider reset, which must not be taken on the first two ``clk_cfg`` edges after the release and must then return ``CTRL``, and with four tiles. ``make check-random-start-bad`` runs the same seeds on a copy with ``cfg_started`` tied to 1 and on release 1.0's RTL. CI runs both.
+
+============================  ============  ===============================================
+RTL                           seeds failed  phases that failed
+============================  ============  ===============================================
+release 1.1                   0 of 8
+``cfg_started`` tied to 1     8 of 8        divider restart on every seed, power-on and
+                                            first accesses on seeds 3 and 6
+release 1.0                   8 of 8        as with ``cfg_started`` tied to 1
+============================  ============  ===============================================
+
+The drawn start alone catches the mutant on seeds 3 and 6 only, because the synchronizer must be drawn high and stay high through any ``clk_cfg`` edge before the divider's reset takes hold. The divider restart catches it on every seed, and that phase checks the documented behaviour (:doc:`interface`, Resets) rather than a start. The ``resets`` test alone passes the mutant and release 1.0 from every seed, because its power-up holds ``rst_cfg_n`` low for 48 cycles with ``clk_cfg`` running. Which seeds catch through the drawn start changes with any change of the RTL or the testbench.
 
 Results
 -------

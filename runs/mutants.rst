@@ -30,7 +30,7 @@ draw   change                                           why no test at the ports
 Release 1.1
 -----------
 
-The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` test added to the testbench. On the ECO's first sign-off (``eco-03``), in the run of record of the capture gate alone (``record-02``), with the known start added (``so-eco-08``) and in the run of record of release 1.1 (``record-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. In ``record-03`` two control draws fall in the known start, ``cfg_start[0]`` stuck at 0 and the AND that holds the configuration reset inverted, and the ``idle`` run catches both, since the configuration side then never leaves its reset. A mutant that left ``cfg_started`` always set, or the request's gate always open, was not drawn, and by reasoning would survive every run of the testbench on the RTL, which passes without the known start; only the four-state start on the netlists sees it (:doc:`../doc/eco`, Tests). Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
+The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` test added to the testbench. On the ECO's first sign-off (``eco-03``), in the run of record of the capture gate alone (``record-02``), with the known start added (``so-eco-08``) and in the run of record of release 1.1 (``record-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. In ``record-03`` two control draws fall in the known start, ``cfg_start[0]`` stuck at 0 and the AND that holds the configuration reset inverted, and the ``idle`` run catches both, since the configuration side then never leaves its reset. A mutant that left ``cfg_started`` always set, or the request's gate always open, was not drawn, and by reasoning would survive every run of the testbench on the RTL, which passes without the known start; only the four-state start on the netlists sees it (:doc:`../doc/eco`, Tests). The random start of the ``randstart`` test fails the first on every seed, in a copy with ``cfg_started`` tied to 1 (``make check-random-start-bad``, :doc:`../doc/eco`, A random start). The request's gate held open was not tried, and sign-off's draw does not run that test. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
 
 =====  ===============================================  ==============================================================
 draw   change                                           why no test at the ports sees it
