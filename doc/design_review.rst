@@ -177,7 +177,7 @@ E11  minor     Synthesis of the patched RTL gave the capture    The first sessio
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells to both levels (:doc:`floorplan`, Spare cells). The review of release 1.1 left the finding F4, and S1 to S5 came up while the spares were added and checked.
+Release 1.2 adds spare cells to both levels (:doc:`floorplan`, Spare cells). The review of release 1.1 left the findings F4 to F6, and S1 to S5 came up while the spares were added and checked.
 
 ===  ========  ===============================================  ===============================================  ==========================
 id   severity  failing case                                     fix                                              test or run
@@ -187,6 +187,13 @@ F4   minor     A clean ``make signoff`` of release 1.1          ``make signoff``
                own check passing, but took a little over three  and 1.1's stay as targets of their own
                hours on a shared machine.                       (``lane-signoff``, ``top-signoff``,
                                                                 ``eco-signoff``).
+F5   major     The known start is seen only by the four-state   A random start of the reset-order sequence,      ``check-random-start``,
+               start on the netlists. Every run on the RTL      with the configuration reset released before     ``check-random-start-bad``
+               passes without it, and no mutant that leaves     the clock starts, as a patch on the ECO's        (CI)
+               ``cfg_started`` set was drawn.                   testbench, over eight seeds. It fails the
+                                                                mutant and release 1.0's RTL on every seed.
+F6   minor     The heads of the ECO's layout scripts restate    Each head is a short label, with a sentence      none (style)
+               their steps.                                     only for a hazard. No command changed.
 S1   minor     The floorplan check, never run on release 1.1's  The chain trace passes an AND whose other input  ``check-floorplan-top-
                top, stops every lane's chain at the AND gate    comes from ``scan_en`` through buffers.          spares`` on release 1.1's
                that holds its output low outside the shift.                                                      and 1.2's tops
