@@ -218,4 +218,6 @@ check-spares-bad          each level's final DEF, edited      the same two edits
                                                               whose flip-flops reach the worst register
 check-capture-spares-bad  ``spare_clocked.tcl``               the lane's first spare flip-flop takes a register's clock leaf
                                                               with its ``SE`` still tied low, so exactly its D pin is unproven
+check-random-start-bad    ``cfg_started`` tied to 1 in a      the ``randstart`` run from a random start fails on at least one
+                          copy, and release 1.0's RTL         seed of each (:doc:`eco`, A random start)
 ========================  ==================================  ===================================================================

@@ -240,7 +240,7 @@ The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capt
 Spare cells
 -----------
 
-Release 1.2 places spare cells in the fill of both levels, so that a fault found after the masks are made can be mended by a change of the metal and via layers alone. The spares stand in clusters. Every cluster of a level holds the same mix, chosen from the gates that the level's synthesized netlist uses most (AO32x1 and INVx1 lead at both levels, then OA332x1 and OAI22x1 in the lane and AND2x2 and NOR2x1 at the top) and from what a fix of one or two gates needs. All are RVT, the flavor of the level's own flip-flops, at the top with the ingress's clock gate in its own LVT flavor.
+Release 1.2 places spare cells in the fill of both levels, so that a fault found after the masks are made can be mended by a change of the metal and via layers alone. The spares stand in clusters. Every cluster of a level holds the same mix, chosen from the gates that the level's synthesized netlist uses most (AO32x1 and INVx1 lead at both levels, then OA332x1 and OAI22x1 in the lane and AND2x2 and NOR2x1 at the top) and from what a fix of one or two gates needs. All are RVT, the flavor of the level's own flip-flops, at the top with the ingress's clock gate in its own LVT flavor. The figures below are those of the run of record ``record-04`` (``runs/record-04.rst``).
 
 ====================  ===========================  ====  ====  ==================================================
 cell                  master                       lane  top   use

@@ -40,3 +40,24 @@ bsf_top_eco  func   3,253           241.5                5.17       +30.7       
 bsf_top_eco  shift  517             38.2                 0.82       +30.7               +17.2               +7.8
 bsf_top_eco  both   3,770           279.7                5.99
 ===========  =====  ==============  ===================  =========  ==================  ==================  ==================
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to release 1.0's lane and release 1.1's top and no hold-fix cell. The shares fall because the spares add to each level's standard-cell area, and the spares' own delay cells (48 in the lane, 62 at the top) are told apart by their ``spare_`` names and not counted. The tables are those of ``make checks-lane-spares`` and ``make checks-top-spares`` in the run of record ``record-04`` (``runs/record-04.rst``), with sign-off's slack of release 1.2's configurations.
+
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+level     mode   hold-fix cells  hold-fix area (um2)  share (%)  hold slack SS (ps)  hold slack TT (ps)  hold slack FF (ps)
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+bsf_lane  func   1,011           78.0                 2.36       +40.4               +23.9               +13.3
+bsf_lane  shift  131             10.7                 0.33       +40.4               +23.9               +13.3
+bsf_lane  both   1,142           88.7                 2.69
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================
+level    mode   hold-fix cells  hold-fix area (um2)  share (%)  hold slack SS (ps)  hold slack TT (ps)  hold slack FF (ps)
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================
+bsf_top  func   3,253           241.5                5.07       +31.0               +17.1               +7.8
+bsf_top  shift  517             38.2                 0.80       +31.0               +17.1               +7.8
+bsf_top  both   3,770           279.7                5.88
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================
