@@ -125,7 +125,7 @@ bad inputs      spare check: an input left open and the   the same on the top's 
                 moved fail                                with a clocked spare fails
 ==============  ========================================  ============================================
 
-The idle ratios are those of release 1.1 to the second decimal. The only change of the idle power is the spares' leakage at TT: the top's 682 spare and tie cells draw 0.23 uW in the idle run, and the whole block's idle power rose by 1 uW.
+The idle ratios are those of release 1.1 to the second decimal. The spares change the idle power by their leakage alone, because their inputs are tied and nothing in them switches: the top's 682 spare and tie cells draw 0.23 uW at TT in the idle run. The whole block's idle power rose by 1 uW and the lane's by less than 1 uW. That rise also holds the wires of the released nets that were routed again, which move the full-load power of the block by 19 uW (110.246 to 110.265 mW).
 
 The top's 669 flip-flops with a constant clock are its own 93 spare flip-flops and the lanes' 8 × 72.
 
