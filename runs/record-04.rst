@@ -136,6 +136,8 @@ On the same build, ``make views-spares`` built release 1.2's hand-off under ``bu
 
 An earlier ``make signoff`` of commit aef898d on a clean checkout, which started at 10:45 and ended at 12:54, gave the same checksums for every file above and the same sign-off and check results, but for one check: the abstract check of release 1.2's lane found release 1.0's abstract missing, since ``make signoff`` no longer builds release 1.0's views. The check now builds it (commit 2161a30). The slack of release 1.1 above and the hand-off were first run on that build.
 
+Sign-off's DRC reads a random draw of windows. After the run, three more draws of it were run on the same build (``signoff run CONFIG --only drc --seed N`` with seeds 1 to 3), to read more of the die where the spares are: each of the lane's read 36 of its 63 windows and each of the top's 210 of its 1,050, and every one passed with no judged fault. The draws can overlap, and how many windows they read together was not counted.
+
 The random start of the resets run is not part of ``make signoff``. It runs in CI (``make check-random-start`` and ``check-random-start-bad``, :doc:`../doc/eco`, A random start), where it passes on release 1.1's RTL on every seed and fails on the ``cfg_started`` mutant and release 1.0's RTL on every seed.
 
-Not run or not measured: DRC on the windows of the die that sign-off did not draw (840 of 1,050 at the top and 27 of 63 in the lane), so not every spare cluster lies in a window that the deck read; a metal-only change made with the spares; and the per-instance leakage of the lane's spares, which the lane's idle run does not list.
+Not run or not measured: DRC on the windows of the die that none of the four draws read, so not every spare cluster is known to lie in a window that the deck read; a metal-only change made with the spares; and the per-instance leakage of the lane's spares, which the lane's idle run does not list.
