@@ -138,13 +138,16 @@ address       name                   type   reset   fields
 ``0x000C``    ``STATUS``             RO     0       [7:0] lane busy, [15:8] tile pending, [16] ingress holds a beat
 ``0x0010``    ``TILES``              RC     0       tiles started by the ingress
 ``0x0014``    ``MALFORMED``          RC     0       malformed tiles
+``0x0018``    ``CLOCK_CTRL``         RW     0       [0] ``CAPTURE_FREE``: holds the ingress capture clock running (release 1.3)
 ``0x0020``    ``CARRY_DROP<i>``      RC     0       dose levels dropped by lane i (address 0x0020 + 4i)
 ``0x0040``    ``LINK_DROP<i>``       RC     0       words discarded by lane i after a link reset (0x0040 + 4i)
 ============  =====================  =====  ======  ==============================================================
 
-``CTRL`` and ``FORMAT`` honour ``axi_wstrb`` byte by byte. RC counters are 32 bits wide and wrap. A write of any value clears one, whatever its strobes. In the cycle of a clear, the counter takes that cycle's increment, so no event is lost. ``FORMAT`` must be changed only while every lane is disabled and idle.
+``CTRL``, ``FORMAT`` and ``CLOCK_CTRL`` honour ``axi_wstrb`` byte by byte. RC counters are 32 bits wide and wrap. A write of any value clears one, whatever its strobes. In the cycle of a clear, the counter takes that cycle's increment, so no event is lost. ``FORMAT`` must be changed only while every lane is disabled and idle.
 
 A register access takes effect in a core cycle between the transfer of its address and the raising of its response (``axi_bvalid`` or ``axi_rvalid``). No read has a side effect. A write applied again in later cycles of that span leaves the register or counter as one write in the last of them would, so a repeated access has no visible effect and no register of the map can show it.
+
+``CLOCK_CTRL`` is added in release 1.3 and is reset to 0 by the core reset. While ``CAPTURE_FREE`` is 1 the ingress's capture gate passes every edge of ``clk_core``, so the ingress's beat and skid registers are clocked as they were in release 1.0 and draw their idle power again (:doc:`integration`, Idle power). Nothing else changes, and the data path behaves the same with the bit set or clear. Its other 31 bits read as 0 and are not stored. In releases 1.0 to 1.2 the address ``0x0018`` answers DECERR. ``0x001C`` answers DECERR in every release.
 
 A lane is idle when its ``STATUS`` busy and pending bits are both low. Tile pending means that a tile for the lane is being received, is held in its tile buffer, or is being read out.
 

@@ -197,12 +197,15 @@ ingress                clk_core     - ``in_ready`` is high
                                     - the core reset is applied or was released less than 16 cycles ago
 ingress capture        clk_core     - a beat is offered (``in_valid``)
 (release 1.1)          (ingress)    - the ingress holds a beat
+                                    - ``CAPTURE_FREE`` is set (release 1.3)
 calibration write      clk_cfg      - a calibration write is in progress
                                     - the configuration reset is applied or was released less than 16
                                       cycles ago
 =====================  ===========  ========================================================================
 
 Release 1.1 adds the capture gate (:doc:`eco`). It sits behind the ingress gate and clocks only the ingress's beat and skid registers with their tags, so that they take no edge while no beat is offered and none is held. The ingress's control registers stay on the ingress gate, which must pass the edge that takes the first beat after an idle spell. The gate is cloned at the leaves of the ingress tree, because ``in_valid`` arrives too late for a gate at the root (:doc:`floorplan`, Ingress capture gate).
+
+Release 1.3 adds ``CAPTURE_FREE`` in ``CLOCK_CTRL`` (:doc:`interface`, Register map), which holds the capture gate open so that the capture registers are clocked as in release 1.0. It joins ``scan_mode`` at the gate's test enable through an OR gate, and the enable is unchanged (:doc:`metal`).
 
 Lane i's branch clocks its top-side logic (tile buffer, calibration read port, column registers) and the lane's ``clk_core`` pin, so the column interface stays within one gated branch. Registers, synchronizers, status counters and the flow logic stay on the free branch. Status from a lane is counted only in cycles in which its gate is open. In the shift mode every gate is held open by its test enable (``scan_mode``). In each lane the FIFO storage is on ``clk_core``, so when the lane idles only the FIFO read side, the credit logic and the sender's control flip-flops toggle on ``clk_tx``, and the sender's data register is loaded only when a word is sent.
 
