@@ -8,12 +8,16 @@ import sys
 
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^HB\d")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+HEADER_END = re.compile(r"\s\+\s|;")
 
 
 def read_lef_sizes(paths):
     sizes = {}
     blocks = set()
+    directions = {}
     for path in paths:
         text = open(path).read()
         for macro, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
@@ -22,7 +26,13 @@ def read_lef_sizes(paths):
                 sizes[macro] = float(size.group(1)) * float(size.group(2))
             if re.search(r"CLASS\s+BLOCK", body):
                 blocks.add(macro)
-    return sizes, blocks
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if not re.search(r"USE\s+(POWER|GROUND)", pin_body) and pin not in ("VDD", "VSS"):
+                    pins[pin] = direction.group(1) if direction else None
+            directions[macro] = pins
+    return sizes, blocks, directions
 
 
 def read_components(path):
@@ -36,8 +46,67 @@ def read_components(path):
     return {name.replace("\\", ""): master for name, master in components}
 
 
+def read_pin_nets(path, wanted):
+    """nets of the pins of the wanted cells, each with every pin on it; None when the DEF has no NETS"""
+    pin_nets = {}
+    found = False
+    net = None
+    in_header = False
+    with open(path) as file:
+        for line in file:
+            if not found:
+                found = re.match(r"^NETS\s+\d+\s*;", line) is not None
+                continue
+            text = line.strip()
+            if text.startswith("END NETS"):
+                if net is not None:
+                    sys.exit(f"hold fix: NETS of {path} end inside net {net[0]}")
+                return pin_nets
+            if text.startswith("- "):
+                words = text.split()
+                net = (words[1].replace("\\", ""), [])
+                in_header = True
+                text = " ".join(words[2:])
+            elif net is None:
+                sys.exit(f"hold fix: unread line in NETS of {path}: {text[:80]}")
+            if in_header:
+                cut = HEADER_END.search(" " + text + " ")
+                header = text if cut is None else (" " + text)[: cut.start()]
+                net[1].extend((inst.replace("\\", ""), pin) for inst, pin in NET_PIN.findall(header))
+                in_header = cut is None
+            if text.endswith(";"):
+                for inst, pin in net[1]:
+                    if inst in wanted:
+                        pin_nets.setdefault((inst, pin), []).append(net[1])
+                net = None
+    if found:
+        sys.exit(f"hold fix: NETS of {path} have no end")
+    return None
+
+
 def is_hold_fix(name, master):
     return bool(HOLD_NAME.match(name) or DELAY_CELL.match(master))
+
+
+def is_idle(name, master, components, directions, pin_nets):
+    """every input on a tie cell's net and every output on no net or alone on its own, as an unused spare stands"""
+    pins = directions.get(master, {})
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+    if not inputs:
+        return False
+    for pin in inputs:
+        nets = pin_nets.get((name, pin), [])
+        if len(nets) != 1:
+            return False
+        if not any(TIE_CELL.match(components.get(inst, "")) and directions.get(components[inst], {}).get(other) == "OUTPUT"
+                   for inst, other in nets[0]):
+            return False
+    for pin, direction in pins.items():
+        if direction != "INPUT":
+            for pins_on_net in pin_nets.get((name, pin), []):
+                if any((inst, other) != (name, pin) for inst, other in pins_on_net):
+                    return False
+    return True
 
 
 def hold_slacks(report_path, final_def):
@@ -68,30 +137,43 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest share in percent")
     parser.add_argument("--signoff", help="sign-off's report.json of the same layout")
     parser.add_argument("--table", help="reStructuredText table to write")
-    parser.add_argument("--spare-prefix", help="names of spare cells, which are counted as standard cells and never as hold fixes")
+    parser.add_argument("--spare-prefix", help="names of spare cells, which the layout must hold and whose idle delay cells are reported")
+    parser.add_argument("--cells", help="list of the counted hold-fix cells to write")
     args = parser.parse_args()
 
-    sizes, blocks = read_lef_sizes(args.lef)
+    sizes, blocks, directions = read_lef_sizes(args.lef)
     final = read_components(args.final_def)
     missing = sorted({master for master in final.values() if master not in sizes})
     if missing:
         sys.exit(f"hold fix: no LEF size for {', '.join(missing[:5])}")
+    if args.spare_prefix and not any(name.startswith(args.spare_prefix) for name in final):
+        sys.exit(f"hold fix: no cell named {args.spare_prefix}* in {args.final_def}")
+
+    # tied delay cells with open outputs are unused spares, whatever their names
+    candidates = {name for name, master in final.items() if is_hold_fix(name, master)}
+    pin_nets = read_pin_nets(args.final_def, candidates)
+    if pin_nets is None:
+        if args.spare_prefix:
+            sys.exit(f"hold fix: no NETS in {args.final_def}, so its spares cannot be told apart")
+        pin_nets = {}
 
     area = 0.0
     hold = {}
-    spare_delay = 0
+    idle_spares = 0
+    idle_others = 0
     for name, master in final.items():
         if master in blocks or NOT_LOGIC.match(master):
             continue
         area += sizes[master]
-        # spares are placed by name in the fill, never by hold repair
-        if args.spare_prefix and name.startswith(args.spare_prefix):
-            spare_delay += bool(DELAY_CELL.match(master))
+        if name not in candidates:
             continue
-        if is_hold_fix(name, master):
-            hold[name] = sizes[master]
-    if args.spare_prefix and not any(name.startswith(args.spare_prefix) for name in final):
-        sys.exit(f"hold fix: no cell named {args.spare_prefix}* in {args.final_def}")
+        if is_idle(name, master, final, directions, pin_nets):
+            if args.spare_prefix and name.startswith(args.spare_prefix):
+                idle_spares += 1
+            else:
+                idle_others += 1
+            continue
+        hold[name] = sizes[master]
     if area == 0.0:
         sys.exit(f"hold fix: no standard cells in {args.final_def}")
     hold_area = sum(hold.values())
@@ -141,6 +223,11 @@ def main():
         os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
         with open(args.table, "w") as file:
             file.write("\n".join(lines) + "\n")
+    if args.cells:
+        with open(args.cells, "w") as file:
+            file.write("cell master area_um2 mode\n")
+            for name in sorted(hold):
+                file.write(f"{name} {final[name]} {hold[name]:.4f} {modes.get(name, 'unassigned')}\n")
     print("\n".join(lines))
 
     failures = []
@@ -160,7 +247,9 @@ def main():
             failures.append("negative hold slack")
     figure = f"{len(hold):,} cells, {hold_area:.1f} um2, {share:.2f}% of {area:,.1f} um2 (limit {args.limit:g}%)"
     if args.spare_prefix:
-        figure += f", {spare_delay} spare delay cells not counted"
+        figure += f", {idle_spares} spare delay cells not counted"
+    if idle_others:
+        figure += f", {idle_others} other idle cells not counted"
     if worst:
         figure += f", worst hold slack {worst[0]:+.1f} ps ({worst[1]} {worst[2]})"
     if failures:

@@ -210,6 +210,37 @@ def add_net(layout, net):
             layout["pin_nets"].setdefault((inst, pin), []).append(name)
 
 
+def read_used(path):
+    used = {}
+    header = None
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            if header is None:
+                header = words
+                if header != ["instance", "cluster", "master", "pin", "net"]:
+                    raise LayoutError(f"{path}:{number}: header is not 'instance cluster master pin net'")
+                continue
+            if len(words) != 5:
+                raise LayoutError(f"{path}:{number}: unread line: {line.strip()[:80]}")
+            inst, cluster, master, pin, net = words
+            inst = unescape(inst)
+            spare = used.setdefault(inst, {"cluster": cluster, "master": master, "pins": {}, "line": number})
+            if (spare["cluster"], spare["master"]) != (cluster, master):
+                raise LayoutError(f"{path}:{number}: {inst} is given as {cluster} {master} here and as "
+                                  f"{spare['cluster']} {spare['master']} on line {spare['line']}")
+            if pin in spare["pins"]:
+                raise LayoutError(f"{path}:{number}: {inst}/{pin} is listed twice")
+            spare["pins"][pin] = None if net == "-" else unescape(net)
+    if header is None:
+        raise LayoutError(f"{path}: no header line")
+    if not used:
+        raise LayoutError(f"{path}: lists no spare")
+    return used
+
+
 def centre(cell, macros, units):
     master, x, y, orient = cell
     if x is None or macros.get(master, {}).get("size") is None:
@@ -233,11 +264,13 @@ def main():
     parser.add_argument("--share-min", type=float, required=True, help="smallest spare area share in percent")
     parser.add_argument("--share-max", type=float, required=True, help="largest spare area share in percent")
     parser.add_argument("--list", help="table of spares to write (printed when not given)")
+    parser.add_argument("--used", help="spares wired into the function by a metal change, one line a pin")
     args = parser.parse_args()
 
     try:
         macros = read_lefs(args.lef)
         layout = read_def(args.def_path)
+        args.used_spares = read_used(args.used) if args.used else None
     except (OSError, LayoutError, UnicodeDecodeError) as error:
         print(f"FAIL input: {error}")
         print(f"spares {args.name}: FAIL, layout not read")
@@ -289,7 +322,52 @@ def check(args, macros, layout):
     def tie_output(inst, pin, cluster):
         return ties.get(inst) == cluster and signal_pins(inst).get(pin) == "output"
 
-    # pins of every spare
+    def others_on(net, inst, pin):
+        return [(i, p) for i, p in layout["nets"].get(net, []) if (i, p) != (inst, pin)]
+
+    # used spares, pin by pin as listed
+    used = args.used_spares or {}
+    for name, entry in sorted(used.items()):
+        if name in ties:
+            fail("used", f"{name} is a tie cell")
+            continue
+        if name not in spares:
+            fail("used", f"{name} is not a spare of the layout")
+            continue
+        master = layout["cells"][name][0]
+        if entry["master"] != master:
+            fail("used", f"{name} is a {master} in the layout, listed as {entry['master']}")
+            continue
+        if entry["cluster"] != spares[name]:
+            fail("used", f"{name} belongs to {spares[name]}, listed in {entry['cluster']}")
+        pins = signal_pins(name)
+        wired = False
+        for pin in sorted(set(pins) | set(entry["pins"])):
+            if pin not in entry["pins"]:
+                fail("used", f"{name}/{pin} is not listed")
+                continue
+            if pin not in pins:
+                fail("used", f"{name}/{pin} is listed but is not a signal pin of {master}")
+                continue
+            listed = entry["pins"][pin]
+            nets = layout["pin_nets"].get((name, pin), [])
+            others = others_on(nets[0], name, pin) if len(nets) == 1 else []
+            if pins[pin] == "input" and len(nets) < 2 and not others:
+                fail("used", f"{name}/{pin} is open")
+            # an output on a net of its own is as open as one on no net
+            alone = len(nets) == 1 and not others and pins[pin] == "output"
+            if nets != ([listed] if listed else []) and not (listed is None and alone):
+                fail("used", f"{name}/{pin} is on {' and '.join(nets) or 'no net'}, listed on {listed or 'no net (-)'}")
+            if pins[pin] == "output" and others:
+                wired = True
+            elif pins[pin] == "input" and nets and not any(tie_output(i, p, spares[name]) for i, p in others):
+                wired = True
+        if not wired:
+            fail("used", f"{name} is listed as used, but every input is tied and every output open")
+
+    used = {name: entry for name, entry in used.items() if name in spares}
+
+    # pins of every spare, the unused ones tied and open
     connected = {}
     for inst, pin in layout["pin_nets"]:
         connected.setdefault(inst, []).append(pin)
@@ -300,6 +378,11 @@ def check(args, macros, layout):
         for pin in connected.get(name, []):
             if pin not in pins:
                 fail("pin", f"{name}/{pin} is not a signal pin of {layout['cells'][name][0]}")
+        if name in used:
+            for pin in pins:
+                for net in layout["pin_nets"].get((name, pin), []):
+                    tied_to[name].update(i for i, p in others_on(net, name, pin) if tie_output(i, p, cluster))
+            continue
         for pin, direction in sorted(pins.items()):
             nets = layout["pin_nets"].get((name, pin), [])
             if len(nets) > 1:
@@ -347,7 +430,10 @@ def check(args, macros, layout):
             if SPARE_FLOP.match(layout["cells"][name][0]):
                 clusters[cluster]["flops"].append(name)
     for cluster, count in sorted(clusters.items()):
-        print(f"cluster {cluster}  spares {count['spares']:3d}  flip-flops {len(count['flops']):2d}  tie cells {count['ties']:2d}")
+        line = f"cluster {cluster}  spares {count['spares']:3d}  flip-flops {len(count['flops']):2d}  tie cells {count['ties']:2d}"
+        if args.used_spares is not None:
+            line += f"  used {sum(spares.get(name) == cluster for name in used):2d}"
+        print(line)
         if not count["flops"]:
             fail("cluster", f"{cluster} holds no spare flip-flop")
 
@@ -358,6 +444,10 @@ def check(args, macros, layout):
         rows.append([cluster, name, layout["cells"][name][0],
                      f"{place[0]:.3f}" if place else "-", f"{place[1]:.3f}" if place else "-",
                      ",".join(sorted(tied_to[name])) or "-"])
+    if args.used_spares is not None:
+        rows[0].append("use")
+        for row in rows[1:]:
+            row.append("used" if row[1] in used else "spare")
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
     table = "\n".join("  ".join(field.ljust(width) for field, width in zip(row, widths)) + "  " + row[-1] for row in rows) + "\n"
     if args.list:
@@ -366,12 +456,19 @@ def check(args, macros, layout):
     else:
         print(table, end="")
 
-    # reach
-    flops = [(name, centre(layout["cells"][name], macros, units)) for count in clusters.values() for name in count["flops"]]
+    for name, entry in sorted(used.items(), key=lambda item: (spares[item[0]], item[0])):
+        wiring = " ".join(f"{pin}={net or '-'}" for pin, net in sorted(entry["pins"].items()))
+        print(f"used {spares[name]} {name} {layout['cells'][name][0]}  {wiring}")
+
+    # reach from every register, used spare flip-flops among them, to the unused spare flip-flops
+    flops = [(name, centre(layout["cells"][name], macros, units)) for count in clusters.values() for name in count["flops"]
+             if name not in used]
     flops = [(name, place) for name, place in flops if place is not None]
+    registers = dict(layout["registers"])
+    registers.update((name, layout["cells"][name]) for name in used if FLOP.match(layout["cells"][name][0]))
     worst = None
     within = 0
-    for name, cell in layout["registers"].items():
+    for name, cell in registers.items():
         place = centre(cell, macros, units)
         if cell[1] is None:
             fail("place", f"register {name} is not placed")
@@ -381,17 +478,16 @@ def check(args, macros, layout):
         within += distance <= args.reach_um
         if worst is None or distance > worst[0]:
             worst = (distance, name, nearest)
-    registers = len(layout["registers"])
     if not registers:
         fail("reach", "the layout holds no register")
     elif worst is None:
         fail("reach", "no placed spare flip-flop to measure from")
     else:
         print(f"reach: worst {worst[0]:.2f} um from {worst[1]} to {worst[2]}, "
-              f"{within} of {registers} registers within {args.reach_um:g} um")
+              f"{within} of {len(registers)} registers within {args.reach_um:g} um")
         if worst[0] > args.reach_um:
             fail("reach", f"{worst[1]} is {worst[0]:.2f} um from the nearest spare flip-flop, "
-                 f"{registers - within} of {registers} registers beyond {args.reach_um:g} um")
+                 f"{len(registers) - within} of {len(registers)} registers beyond {args.reach_um:g} um")
 
     # area share
     cell_area = 0.0
@@ -400,12 +496,13 @@ def check(args, macros, layout):
         if macro and macro["size"] and macro["class"] != "BLOCK" and not NOT_CELL.match(master):
             cell_area += count * macro["size"][0] * macro["size"][1]
     spare_area = 0.0
-    for name in list(spares) + list(ties):
+    for name in [name for name in spares if name not in used] + list(ties):
         size = macros.get(layout["cells"][name][0], {}).get("size")
         if size:
             spare_area += size[0] * size[1]
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
-    print(f"area: spares and tie cells {spare_area:.2f} um2, {share:.2f}% of {cell_area:.2f} um2 of standard cells")
+    kind = "unused spares" if args.used_spares is not None else "spares"
+    print(f"area: {kind} and tie cells {spare_area:.2f} um2, {share:.2f}% of {cell_area:.2f} um2 of standard cells")
     if not cell_area:
         fail("share", "the layout holds no standard cell")
     elif not args.share_min <= share <= args.share_max:
@@ -414,7 +511,11 @@ def check(args, macros, layout):
     for line in failures:
         print(line)
     reach = f"{worst[0]:.2f}" if worst else "none"
-    figures = (f"{len(spares)} spares and {len(ties)} tie cells in {len(clusters)} clusters, {spare_area:.2f} um2 "
+    spare_figure = f"{len(spares)} spares"
+    if args.used_spares is not None:
+        used_clusters = sorted({spares[name] for name in used})
+        spare_figure += f" ({len(used)} used in {', '.join(used_clusters) or 'no cluster'})"
+    figures = (f"{spare_figure} and {len(ties)} tie cells in {len(clusters)} clusters, {spare_area:.2f} um2 "
                f"({share:.2f}%, {args.share_min:g} to {args.share_max:g}%), worst reach {reach} um (limit {args.reach_um:g} um)")
     print(f"spares {args.name}: {'FAIL' if failures else 'PASS'}, {figures}")
     return 1 if failures else 0
