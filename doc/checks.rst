@@ -26,7 +26,7 @@ shift capture       no scan flop captures D in the shift mode, where    ``check-
                     its hold is not timed                               ``check-capture-top``           constraints, Liberty
 ==================  ==================================================  ==============================  ================================
 
-``make checks-lane`` and ``make checks-top`` run all checks of a level, and ``make checks-bad`` runs each check once on its bad input. ``make checks-eco`` runs the top's checks on the layout of release 1.1's ECO (:doc:`eco`), with outputs in ``build/checks_eco/``, together with the ECO's own checks below. Chain lengths and balance, utilization, channel widths, pin sides and routing layers are held by the floorplan check (``scripts/check_floorplan.py``) and are not measured again here.
+``make checks-lane`` and ``make checks-top`` run all checks of a level, and ``make checks-bad`` runs each check once on its bad input. ``make checks-eco`` runs the top's checks on the layout of release 1.1's ECO (:doc:`eco`), with outputs in ``build/checks_eco/``, together with the ECO's own checks below. Each release's settings name the top's layout (``CHECKS_TOP``), the output folder (``CHECKS_DIR``) and the top's functional constraints (``CHECKS_TOP_SDC``), which the port references, the flat timing, the clock trees and the idle power read. Release 1.0's are ``bsf_top_func.sdc``, and from release 1.1 on they are ``bsf_top_eco_func.sdc``. Chain lengths and balance, utilization, channel widths, pin sides and routing layers are held by the floorplan check (``scripts/check_floorplan.py``) and are not measured again here.
 
 Scan shift
 ----------
@@ -38,7 +38,7 @@ The simulator runs in four states from an unknown start, so an open scan input s
 Hold fix
 --------
 
-Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it. The clock tree stage and the routing stage repair the functional mode, and the hold stage and, at the top, the ECO's third session (``eco_hold.def``) repair the shift mode. A cell that no stage's DEF holds is listed as unassigned.
+Hold-fix cells are the buffers that hold repair inserts, which it names ``hold<N>``, and any delay cell (``HB*``). A cell of either kind is left out when every input is on a tie cell's net and every output is on no net or alone on its net, as an unused spare stands, whatever the cell's name. A delay cell wired into the function counts, so a spare delay cell that a metal change uses to mend hold is a hold-fix cell. A cell on no net at all counts, because it is not seen as tied. Their area is taken from the kit's LEF sizes of the cells in the final DEF and divided by the standard-cell area, which leaves out fill, taps, decaps and macros. Each cell is given the mode of the first stage whose DEF holds it. The clock tree stage and the routing stage repair the functional mode, and the hold stage and, at the top, the ECO's third session (``eco_hold.def``) repair the shift mode. A cell that no stage's DEF holds is listed as unassigned.
 
 The hold slack of each mode and corner is sign-off's own figure (``hold_slack_MODE_CORNER_ns``), read from its ``report.json``. The check fails unless that report read the same final DEF, compared by content (SHA-256), so a run on a copy of the layout serves too. Together these give the hold table for the customer, written to ``build/checks/hold/LEVEL.rst``.
 
@@ -179,12 +179,50 @@ idle power, release         each ratio at most 0.1 points over release 1.1's  ``
 
 The spare check (``scripts/spares/spares.py``) reads the DEF and the LEFs in one pass. A spare is an instance named ``spare_<cluster>_<cell>``, and a register any other instance of a flip-flop master. Each input pin of a spare must be on a net whose one driver is a tie cell of the same cluster and whose other pins are inputs of that cluster's spares, each output pin must be on no net, and each cluster must hold a spare flip-flop. The reach is the Manhattan distance from each register's centre to the nearest spare flip-flop's, and the area share that of the spares and their ties in the standard-cell area (fill, taps and macros left out, spares counted). It writes the spare list of the hand-off.
 
-The hold-fix check leaves out every cell named ``spare_*`` from the hold-fix cells and counts it in the standard-cell area. The spares' delay cells are placed by name in the fill and tied, never inserted by hold repair, which names its buffers ``hold<N>`` and places them on the nets it mends. The shift capture proof takes a flip-flop whose clock pin holds a constant, such as a spare's tied low, as capturing nothing. The idle power comparison reads ``flow/spares/release_power.txt``, copied from release 1.1's run of record, and allows each ratio 0.1 points more, which bounds the spares' leakage. The floorplan check follows a chain through the AND gate that holds each of the top's chain outputs low outside the shift, when that gate's other input comes from ``scan_en`` through buffers alone.
+The hold-fix check counts the spares in the standard-cell area, and leaves their tied delay cells out of the hold-fix cells by their connections (see Hold fix). Its line gives how many it left out (62 at the top). With ``--spare-prefix spare_`` it fails on a layout that holds no such cell or has no nets, because the spares could not be told apart. The shift capture proof takes a flip-flop whose clock pin holds a constant, such as a spare's tied low, as capturing nothing. The idle power comparison reads ``flow/spares/release_power.txt``, copied from release 1.1's run of record, and allows each ratio 0.1 points more, which bounds the spares' leakage. The floorplan check follows a chain through the AND gate that holds each of the top's chain outputs low outside the shift, when that gate's other input comes from ``scan_en`` through buffers alone.
+
+``check-floorplan-gate-bad`` holds that rule to a small layout of eight chains of one flip-flop, each ending in such a gate (``tests/cases/floorplan_bad/chain_gates.def``). The six gates held by ``scan_en`` through buffers pass their chains. The two whose other input is ``scan_mode`` through a buffer or ``scan_en`` through an inverter stop theirs, so the chain rule alone fails, naming exactly those two chains. ``make check-spares-bad`` runs it, and so does ``make signoff``.
+
+Up to the run of record ``record-04`` the top's checks read release 1.0's functional constraints on every release. Those of release 1.1 differ from them only in the false path to the chain outputs, which the chain outputs' gates leave without a path in the functional mode. Run again with each release's own constraints on the layouts of ``record-04``, the flat timing and the idle power give the figures of the runs of record, and the constraints that the sessions applied differ in that false path alone. On release 1.2 every timing and power session's report is the same as in ``build/checks_spares/``. On release 1.1 the flat sessions' reports are the same as with release 1.0's constraints on the same layout.
+
+=========================  ===========================  ===========================
+figure                     release 1.1 (``record-03``)  release 1.2 (``record-04``)
+=========================  ===========================  ===========================
+flat timing, worst setup   +5.4 ps (func SS)            +5.4 ps (func SS)
+flat timing, worst hold    +4.3 ps (shift FF)           +4.3 ps (shift FF)
+idle power, block          3.6% (4.016 of 110.246 mW)   3.6% (4.017 of 110.265 mW)
+idle power, own logic      11.4% (2.847 of 24.925 mW)   11.4% (2.847 of 24.929 mW)
+=========================  ===========================  ===========================
+
+Checks of release 1.3
+---------------------
+
+Release 1.3 is a metal-only change on release 1.2's routed top, in which some spares are taken off their tie nets and wired into the function (:doc:`integration`, Metal-only changes). The change writes the spares that it used to ``build/bsf_top_metal/reports/used_spares.txt``, one line for each pin of each used spare, after a header line:
+
+::
+
+    instance cluster master pin net
+    spare_c12_flop0 c12 SDFHx1_ASAP7_75t_R CLK clknet_leaf_40_clk_core
+    spare_c12_flop0 c12 SDFHx1_ASAP7_75t_R D metal_capture_next
+
+Every signal pin of a used spare is listed. A pin that stays tied is listed with its tie net, and an output left open with the net ``-``.
+
+==========  =================================================  ======================  ==============================
+check       target                                             make target             reads
+==========  =================================================  ======================  ==============================
+spares      every used spare wired as listed, every other      ``check-spares-metal``  final DEF, list of used
+            spare tied and open, and the unused spares within                          spares, LEFs
+            release 1.2's reach and share
+==========  =================================================  ======================  ==============================
+
+The spare check is given the list with ``--used``. Each listed spare must be in the layout with the listed master and cluster, every signal pin of its master must be listed, and each pin must be on exactly the listed net. An output listed as ``-`` may be on no net or alone on its net. An input of a used spare must not be open, and a spare whose inputs are all still tied and whose outputs are all open is not used, so it fails too. Every spare that is not listed is checked as in release 1.2. The reach is then measured from every register, the used spare flip-flops included, to the nearest unused spare flip-flop, and the area share counts the unused spares and every tie cell. Both are judged against release 1.2's targets. The check prints each used spare with its cluster and pins, and the spare list gains a column ``use`` that holds ``used`` or ``spare``. Without ``--used`` the check and its list are those of release 1.2.
+
+The hold-fix check needs no list, because it tells a used spare delay cell by its connections. Such a cell is in no repair stage's DEF, so it is given as unassigned. Its list of counted cells (``--cells``) gives each cell's master, area and mode.
 
 Bad inputs
 ----------
 
-The inputs are in ``tests/cases/checks_bad/``, but ``check-power-rows-bad`` edits a copy of the top's report in its own folder. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
+The inputs are in ``tests/cases/checks_bad/``, but ``check-power-rows-bad`` edits a copy of the top's report in its own folder, and ``check-floorplan-gate-bad`` reads ``tests/cases/floorplan_bad/``. Each ``-bad`` target passes only if its check fails, and fails for the expected reason.
 
 ========================  ==================================  ===================================================================
 make target               bad input                           expected failure
@@ -219,5 +257,22 @@ check-spares-bad          each level's final DEF, edited      the same two edits
 check-capture-spares-bad  ``spare_clocked.tcl``               the lane's first spare flip-flop takes a register's clock leaf
                                                               with its ``SE`` still tied low, so exactly its D pin is unproven
 check-random-start-bad    ``cfg_started`` tied to 1 in a      the ``randstart`` run from a random start fails on at least one
-                          copy, and release 1.0's RTL         seed of each (:doc:`eco`, A random start)
+                          copy, and release 1.0's RTL.        seed of each (:doc:`eco`, A random start). The copy whose request
+                          ``request_gate_open.patch`` is      gate is held open passes seeds 1 to 8 and is reported, not
+                          run beside them                     judged
+check-floorplan-gate-bad  ``floorplan_bad/chain_gates.def``   the gates at the ends of chains 3 and 6 take their other input
+                          with its own settings               from ``scan_mode`` through a buffer and from ``scan_en`` through
+                                                              an inverter, so exactly those two chains end there, while the
+                                                              six gates held by ``scan_en`` pass theirs
+check-spares-metal-bad    release 1.2's top DEF, edited by    ``spare_c12_delay0`` spliced before the D pin of the register
+                          ``metal_bad/wire.py``               nearest it, and ``spare_c12_flop0`` clocked from that register's
+                                                              leaf with D on the same data net, pass with the list that the edit
+                                                              writes. The check fails with the flip-flop's D left on its tie
+                                                              net, and with ``spare_c12_nand0``'s input moved onto the data net
+                                                              while the list leaves it out.
+check-hold-metal-bad      release 1.2's top DEF, edited by    the spliced ``spare_c12_delay0`` counts as one more hold-fix cell
+                          ``metal_bad/wire.py``               (3,771 against 3,770), and a hold delay cell renamed
+                                                              ``spare_c12_delay9`` still counts. The copies have no sign-off
+                                                              report, so each run fails on the slack alone and the lists of
+                                                              counted cells are compared.
 ========================  ==================================  ===================================================================

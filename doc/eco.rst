@@ -67,7 +67,7 @@ finish                          fill, netlist, parasitics and GDS as for the rel
 reports                         clock arrival by group of sinks and the SRAMs' clock lead, at SS and FF
 ==============================  =====================================================================================
 
-The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. Its functional constraints, ``constraints/bsf_top_eco_func.sdc``, are release 1.0's less the false path to the chain outputs, which the chain outputs' gates leave without a path; the ECO's layout sessions read them too, and the own checks read release 1.0's, whose extra false path finds no path to act on. It includes the top's locked limits unchanged, proves equivalence against the patched RTL's netlist, and keeps a ``[frozen]`` table against release 1.0's ``final.def``: ports, pins, pin order, outline, and the placement of every released cell. The 46 leaf buffers that the clones left without registers are removed and listed as exceptions, with their reason. Its goals record the cells added, removed, moved and resized.
+The ECO's sign-off configuration is ``signoff/bsf_top_eco.toml``. Its functional constraints, ``constraints/bsf_top_eco_func.sdc``, are release 1.0's less the false path to the chain outputs, which the chain outputs' gates leave without a path. The ECO's layout sessions and the own checks of releases 1.1 and 1.2 read them too (:doc:`checks`). The configuration includes the top's locked limits unchanged, proves equivalence against the patched RTL's netlist, and keeps a ``[frozen]`` table against release 1.0's ``final.def``: ports, pins, pin order, outline, and the placement of every released cell. The 46 leaf buffers that the clones left without registers are removed and listed as exceptions, with their reason. Its goals record the cells added, removed, moved and resized.
 
 Tests
 -----
@@ -77,7 +77,7 @@ The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO
 A random start
 ~~~~~~~~~~~~~~
 
-``make check-random-start`` runs the ``randstart`` test of ``eco/bsf_top_tb_random.patch``, applied after the testbench patch, on the patched RTL from a random start, over seeds 1 to 8. The simulator draws every variable under ``bsf_top`` from the seed. This covers the registers with and without reset, every word of the SRAM and register file models, and the latches of the clock gate cells. The testbench stays in four states, and an unknown input is taken as 0 inside the top. The test releases ``rst_cfg_n`` before the first ``clk_core`` edge, the core and link resets 72 cycles later and ``rst_clk_n`` 24 cycles after them, so the configuration side's reset synchronizer still holds its drawn value when ``clk_cfg`` starts. It reads every register before the first write and fails on a response with no access running. It then runs the whole ``resets`` test, and it ends with a read held across a divider reset, which must not be taken on the first two ``clk_cfg`` edges after the release and must then return ``CTRL``, and with four tiles. ``make check-random-start-bad`` runs the same seeds on a copy with ``cfg_started`` tied to 1 and on release 1.0's RTL. CI runs both.
+``make check-random-start`` runs the ``randstart`` test of ``eco/bsf_top_tb_random.patch``, applied after the testbench patch, on the patched RTL from a random start, over seeds 1 to 8. The simulator draws every variable under ``bsf_top`` from the seed. This covers the registers with and without reset, every word of the SRAM and register file models, and the latches of the clock gate cells. The testbench stays in four states, and an unknown input is taken as 0 inside the top. The test releases ``rst_cfg_n`` before the first ``clk_core`` edge, the core and link resets 72 cycles later and ``rst_clk_n`` 24 cycles after them, so the configuration side's reset synchronizer still holds its drawn value when ``clk_cfg`` starts. It reads every register before the first write and fails on a response with no access running. It then runs the whole ``resets`` test, and it ends with a read held across a divider reset, which must not be taken on the first two ``clk_cfg`` edges after the release and must then return ``CTRL``, and with four tiles. ``make check-random-start-bad`` runs the same seeds on a copy with ``cfg_started`` tied to 1, on a copy whose register block takes the slave's request before ``cfg_started`` is set, and on release 1.0's RTL. CI runs both targets.
 
 ============================  ============  ===============================================
 RTL                           seeds failed  phases that failed
@@ -86,9 +86,12 @@ release 1.1                   0 of 8
 ``cfg_started`` tied to 1     8 of 8        divider restart on every seed, power-on and
                                             first accesses on seeds 3 and 6
 release 1.0                   8 of 8        as with ``cfg_started`` tied to 1
+request's gate held open      0 of 8
 ============================  ============  ===============================================
 
-The drawn start alone catches the mutant on seeds 3 and 6 only, because the synchronizer must be drawn high and stay high through any ``clk_cfg`` edge before the divider's reset takes hold. The divider restart catches it on every seed, and that phase checks the documented behaviour (:doc:`interface`, Resets) rather than a start. The ``resets`` test alone passes the mutant and release 1.0 from every seed, because its power-up holds ``rst_cfg_n`` low for 48 cycles with ``clk_cfg`` running. Which seeds catch through the drawn start changes with any change of the RTL or the testbench.
+The drawn start alone catches the ``cfg_started`` mutant on seeds 3 and 6 only, because the synchronizer must be drawn high and stay high through any ``clk_cfg`` edge before the divider's reset takes hold. The divider restart catches it on every seed, and that phase checks the documented behaviour (:doc:`interface`, Resets) rather than a start. The ``resets`` test alone passes the mutant and release 1.0 from every seed, because its power-up holds ``rst_cfg_n`` low for 48 cycles with ``clk_cfg`` running. Which seeds catch through the drawn start changes with any change of the RTL or the testbench.
+
+The mutant that holds the request's gate open (``tests/cases/checks_bad/request_gate_open.patch``, in which ``request_started`` is ``request``) keeps the configuration side's reset at the clock start, so it passes the divider restart. The gate only keeps from the register block a request that the slave holds before its first ``clk_cfg`` edges, and at power-on that request is drawn. It shows at the ports only where the drawn request writes ``CTRL`` or ``FORMAT`` with a value other than 0, which the drawn address, strobe and data bits give in about one start in 140. Seeds 1 to 8 draw none. Run over seeds 9 to 256, the mutant failed on seeds 86 and 250 alone, both in the first accesses, where ``FORMAT`` read ``00000a00`` and ``00000805``. ``make check-random-start-bad`` therefore runs it beside the other two and reports it without judging it. On the RTL the gate is seen only by chance, and the test that covers it is the four-state start on the netlists, in which the slave's unknown request reached the register block on release 1.0's netlists (`A known start`_). A netlist with the gate held open was not built, so that the four-state start fails on it rests on that trace.
 
 Results
 -------

@@ -237,6 +237,30 @@ A gate at the root cannot close before any wire is counted. The gate is therefor
 
 The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them.
 
+Worst setup path
+----------------
+
+The top's worst setup path at SS runs from ``u_tile_buffer0.fill_bank`` to a write data register of tile buffer 7 (``u_tile_buffer7.bank_write_data[39]``), with +17.4 ps in release 1.2's sign-off, as in release 1.1's. It is the tile buffers' fill handshake, which closes in one core cycle. Tile buffer 0's ``fill_ready`` joins the other seven in the ingress's ``lanes_ready``, which decides ``take``, and ``write_valid[7]`` then enables the 64 write data registers of tile buffer 7. The launching register stands in channel B of column 0 in the north row, at (105, 158) um, the ready and take logic near the middle of the spine in column 1, and the capturing register on the strip along the south lanes in column 1, at (154, 70) um. The path thus crosses the spine from the north row to the south row. Its cells lie 219 um apart one after the next, against 137 um in a straight line, and its nets hold 383 um of routed wire with their branches.
+
+================================================================  ==========
+item (sign-off, SS)                                               ps
+================================================================  ==========
+period                                                            941.0
+launch clock later than capture (581.7 against 489.0 ps), less    -69.6
+the 23.1 ps of common path
+clock to output of ``fill_bank``                                  -81.6
+11 gates of the ready, the take and the write enable's mux        -305.3
+6 buffers, along the path and to the enable's loads               -219.5
+4 hold cells ahead of the D pin                                   -197.7
+setup uncertainty                                                 -28.3
+setup time                                                        -21.6
+slack                                                             +17.4
+================================================================  ==========
+
+The tile buffers take their clock from their lanes' root gates, and lane gate 0's branch reaches the launching register 92.7 ps after lane gate 7's branch reaches the capturing one. The wires themselves add little delay: in a timing session on the layout's own parasitics they add 32 ps at the path's input pins, while the six buffers that drive them and the enable's loads take 220 ps. The path is therefore bounded by its 17 stages across the spine, by the skew between two gated branches and by the four hold cells. The clock tree and routing stages of release 1.0 put those cells on the write data input for the short path from the ingress's beat register, before the clock ECO balanced the trees. In the same session at FF that input keeps +107.9 ps of hold slack with them, against the 77.5 ps that they add there, and at SS the session gives the path +5.4 ps, as the flat check does.
+
+Because no other path of the top has less slack at SS, this one bounds any faster speed grade. Its +17.4 ps allow a period of 923.6 ps at most (1.083 GHz). The next four paths in sign-off's report are the same handshake, from tile buffer 7's ``full`` state to tile buffer 3 and from ``fill_bank`` to other bits, with +17.5 to +21.1 ps, and the configuration start follows with +27.4 ps. A faster grade therefore needs the handshake itself shortened in every column, with fewer stages, less skew between the lane gates' branches or less hold delay at the write data inputs, and no change of the constraints can give it.
+
 Spare cells
 -----------
 

@@ -103,7 +103,7 @@ eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 ECO_CHECKS_DIR := $(BUILD)/checks_eco
 ECO_CHECKS_TARGETS := check-gate-eco check-scan-top check-xcheck-rtl check-xcheck-top check-hold-eco check-power-top check-power-release \
   check-slvt-top check-clocks-top check-flat-top check-capture-top
-ECO_CHECKS_SETTINGS := CHECKS_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+ECO_CHECKS_SETTINGS := CHECKS_TOP=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_TOP_SDC=$(bsf_top_eco_SDC) \
   CHECKS_SIGNOFF_TOP=$(BUILD)/signoff/bsf_top_eco_full/report.json
 
 checks-eco:

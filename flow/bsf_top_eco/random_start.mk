@@ -58,21 +58,31 @@ check-random-start:
 	test $$failed -eq 0 && test $$starts -eq $(words $(RANDOM_START_SEEDS))
 
 # The cfg_started mutant and release 1.0's RTL must each fail on at least one seed. Release 1.0 has no
-# configuration reset at the clock start, which the divider restart phase checks on every seed.
+# configuration reset at the clock start, which the divider restart phase checks on every seed. The mutant that
+# passes the slave's request before cfg_started is run and reported but not judged, because only a drawn request
+# that writes CTRL or FORMAT shows it, which seeds 1 to 8 do not draw.
+RANDOM_START_REQUEST_PATCH := $(CHECKS_BAD_CASES)/request_gate_open.patch
+
 check-random-start-bad:
 	@start=$$(date +%s); \
 	$(call random_start_copy,$(RANDOM_START_DIR)/mutant,rtl) || { echo "the patches did not apply"; exit 1; }; \
 	sed -i "s/assign cfg_started = cfg_start\[1\];/assign cfg_started = 1'b1;/" $(RANDOM_START_DIR)/mutant/rtl/bsf_clock_reset.v; \
 	grep -q "assign cfg_started = 1'b1;" $(RANDOM_START_DIR)/mutant/rtl/bsf_clock_reset.v || { echo "the mutant was not planted"; exit 1; }; \
+	$(call random_start_copy,$(RANDOM_START_DIR)/request,rtl) || { echo "the patches did not apply"; exit 1; }; \
+	patch -s -p1 -d $(RANDOM_START_DIR)/request < $(RANDOM_START_REQUEST_PATCH) || { echo "the request mutant was not planted"; exit 1; }; \
 	$(call random_start_copy,$(RANDOM_START_DIR)/release,) || { echo "the patches did not apply"; exit 1; }; \
 	$(call random_start_launch,$(RANDOM_START_DIR)/mutant); \
+	$(call random_start_launch,$(RANDOM_START_DIR)/request); \
 	$(call random_start_launch,$(RANDOM_START_DIR)/release); \
 	wait; \
 	$(call random_start_judge,$(RANDOM_START_DIR)/mutant,cfg_started mutant); \
 	mutant_failed=$$failed; \
+	$(call random_start_judge,$(RANDOM_START_DIR)/request,request mutant); \
+	request_failed=$$failed; \
 	$(call random_start_judge,$(RANDOM_START_DIR)/release,release 1.0); \
 	release_failed=$$failed; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "random start, cfg_started mutant: $$mutant_failed of $(words $(RANDOM_START_SEEDS)) seeds failed"; \
-	echo "random start, release 1.0: $$release_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, both in $$seconds s"; \
+	echo "random start, request mutant: $$request_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, not judged"; \
+	echo "random start, release 1.0: $$release_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, all three in $$seconds s"; \
 	test $$mutant_failed -gt 0 && test $$release_failed -gt 0

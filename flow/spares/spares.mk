@@ -155,7 +155,23 @@ check-floorplan-top-spares:
 	  --lef $(SPARES_LANE)/views/bsf_lane.lef $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef) \
 	  > $(SPARES_CHECKS_DIR)/floorplan/bsf_top.txt; status=$$?; tail -n 1 $(SPARES_CHECKS_DIR)/floorplan/bsf_top.txt; exit $$status
 
-# hold-fix share with the spares' delay cells told apart by name; the stages are the start's
+# Eight chains end in AND gates as at the top's chain outputs. Two of the gates take their other input from
+# scan_mode and from scan_en inverted, and must stop their chains, while the six held by scan_en pass theirs.
+FLOORPLAN_GATES_CASE := tests/cases/floorplan_bad/chain_gates
+.PHONY: check-floorplan-gate-bad
+check-floorplan-gate-bad:
+	@mkdir -p $(SPARES_CHECKS_DIR)/bad/floorplan
+	@if python3 scripts/check_floorplan.py bsf_lane $(FLOORPLAN_GATES_CASE).def --start $(FLOORPLAN_GATES_CASE).def \
+	    --settings $(FLOORPLAN_GATES_CASE)_setup.tcl > $(SPARES_CHECKS_DIR)/bad/floorplan/chain_gates.txt; then \
+	  echo "the floorplan check passed chains through gates that scan_en does not hold"; exit 1; \
+	fi
+	@grep -v '^PASS' $(SPARES_CHECKS_DIR)/bad/floorplan/chain_gates.txt
+	@grep -qx 'FAIL  chains       6 chains: scan_in\[3\] ends after 1 flops, scan_in\[6\] ends after 1 flops, 6 complete chains' \
+	  $(SPARES_CHECKS_DIR)/bad/floorplan/chain_gates.txt && grep -qx '7 passed, 1 failed' $(SPARES_CHECKS_DIR)/bad/floorplan/chain_gates.txt || \
+	  { echo "the floorplan check missed the gates that scan_en does not hold"; exit 1; }
+	@echo "the floorplan check stops the chains at the gates that scan_en does not hold"
+
+# hold-fix share with the spares' delay cells told apart by their connections; the stages are the start's
 .PHONY: check-hold-lane-spares check-hold-top-spares
 check-hold-lane-spares:
 	@$(call checks_need,$(foreach stage,cts hold route,$(BUILD)/bsf_lane/$(stage).def) $(SPARES_LANE)/final.def)
@@ -189,7 +205,7 @@ check-power-spares:
 # every own check of release 1.2's levels; the top's run on the lane of release 1.2
 SPARES_LANE_SETTINGS := CHECKS_LANE=$(SPARES_LANE) CHECKS_DIR=$(SPARES_CHECKS_DIR) \
   CHECKS_SIGNOFF_LANE=$(BUILD)/signoff/bsf_lane_spares_full/report.json
-SPARES_TOP_SETTINGS := $(SPARES_LANE_SETTINGS) CHECKS_TOP=$(SPARES_TOP) \
+SPARES_TOP_SETTINGS := $(SPARES_LANE_SETTINGS) CHECKS_TOP=$(SPARES_TOP) CHECKS_TOP_SDC=$(bsf_top_spares_SDC) \
   CHECKS_SIGNOFF_TOP=$(BUILD)/signoff/bsf_top_spares_full/report.json
 SPARES_LANE_CHECKS := check-spares-lane check-abstract-lane check-floorplan-lane-spares check-scan-lane check-hold-lane-spares \
   check-power-lane check-slvt-lane check-clocks-lane check-flat-lane check-latency check-capture-lane
@@ -220,7 +236,7 @@ SPARES_BAD_LEFS = $(foreach lef,$(SPARES_CELL_LEFS) $(addprefix $(FLOW_HOME)/pla
 check-spares-tiny:
 	@python3 $(SPARES_BAD)/run.py --out $(BUILD)/spares_bad/tiny
 
-check-spares-bad: check-spares-tiny check-capture-spares-bad
+check-spares-bad: check-spares-tiny check-capture-spares-bad check-floorplan-gate-bad
 	@$(call checks_need,$(SPARES_LANE)/final.def $(SPARES_TOP)/final.def $(SPARES_LANE)/reach_um.txt $(SPARES_TOP)/reach_um.txt)
 	@python3 $(SPARES_BAD)/run.py --out $(SPARES_CHECKS_DIR)/bad/bsf_lane --def $(SPARES_LANE)/final.def --name bsf_lane \
 	  $(SPARES_BAD_LEFS) --reach-um $$(cat $(SPARES_LANE)/reach_um.txt) --share-min 1.5 --share-max 3 --move auto

@@ -4,6 +4,8 @@ CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECKS_LANE := $(BUILD)/bsf_lane
 CHECKS_TOP := $(BUILD)/bsf_top
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/final.v
+# functional constraints of the release checked, named by its settings
+CHECKS_TOP_SDC := $(bsf_top_SDC)
 CHECKS_SRAM_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 CHECKS_LANES := 0 1 2 3 4 5 6 7
 CHECKS_LANE_PORTS := 0,8,16,24,32,40,48,56
@@ -106,7 +108,7 @@ python3 scripts/checks/lane_exceptions.py --sdc $(1) --instance 'u_lane{lane}' -
 endef
 
 CHECKS_FLAT_DIR := $(CHECKS_DIR)/timing/bsf_top
-CHECKS_FLAT_FUNC_SDC := $(bsf_top_SDC),$(CHECKS_FLAT_DIR)/lane_func.sdc
+CHECKS_FLAT_FUNC_SDC := $(CHECKS_TOP_SDC),$(CHECKS_FLAT_DIR)/lane_func.sdc
 CHECKS_FLAT_SHIFT_SDC := $(bsf_top_SDC_SHIFT),$(CHECKS_FLAT_DIR)/lane_shift.sdc
 CHECKS_REFERENCES := $(CHECKS_DIR)/timing/references
 
@@ -114,7 +116,7 @@ CHECKS_REFERENCES := $(CHECKS_DIR)/timing/references
 # session with the lane as its timing views, one a mode and corner
 define reference_sessions
 mkdir -p $(CHECKS_REFERENCES) && rm -f $(CHECKS_REFERENCES)/*.txt && \
-for mode_sdc in func=$(bsf_top_SDC) shift=$(bsf_top_SDC_SHIFT); do \
+for mode_sdc in func=$(CHECKS_TOP_SDC) shift=$(bsf_top_SDC_SHIFT); do \
   mode=$${mode_sdc%%=*}; sdc=$${mode_sdc#*=}; \
   for corner in SS TT FF; do \
     CHECK_TOP=bsf_top CHECK_NETLISTS= CHECK_SPEFS="$(CHECKS_TOP_SPEF)" \
@@ -385,7 +387,7 @@ POWER_TOP_NETLISTS := $(CHECKS_LANE)/final.v
 POWER_TOP_SPEFS := $(CHECKS_TOP_SPEFS)
 POWER_TOP_LIBS := $(CHECKS_SRAM_LIBS)
 POWER_TOP_SCOPE := bsf_tb/dut
-POWER_TOP_SDC := $(bsf_top_SDC)
+POWER_TOP_SDC := $(CHECKS_TOP_SDC)
 POWER_TOP_CELLS := yes
 
 # the top's own logic, every cell outside the lanes less the macros, judged on its own and split by unit:
