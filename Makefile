@@ -33,6 +33,9 @@ include scripts/checks/checks.mk
 include flow/bsf_top_eco/eco.mk
 include flow/bsf_top_eco/random_start.mk
 include flow/spares/spares.mk
+include flow/bsf_top_metal/metal.mk
+include flow/bsf_top_metal/tests.mk
+-include flow/bsf_top_metal/checks.mk
 -include ci.mk
 
 lane-synth: $(BUILD)/bsf_lane/synth.v
@@ -253,10 +256,10 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
 	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
-# every level from its sources to GDS, the top's ECO on the released top, and the spares in both; the sign-off
-# and own checks are release 1.2's, whose layouts are the release. The lane goes first because the top's runs
-# judge the lane's. Every step runs, and the last line names those that failed.
-SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares spares-top-signoff checks-top-spares check-spares-bad release-sums
+# every level from its sources to GDS, the top's ECO on the released top, the spares in both, and the metal-only
+# change of the top. The sign-off and own checks are those of release 1.3, whose lane is release 1.2's. The lane
+# goes first because the top's runs judge the lane's. Every step runs, and the last line names those that failed.
+SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares metal-signoff checks-top-metal checks-metal-bad release-sums
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -266,11 +269,18 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
-# checksums of every release's layout, netlist and GDS, so that a rebuild can be compared with a run of record
-RELEASE_LEVELS := bsf_lane bsf_top bsf_top_eco bsf_lane_spares bsf_top_spares
+# Checksums of every release's layout, netlist and GDS. Those of releases 1.0 to 1.2 must equal the run of
+# record's, so that each rebuild is shown to be the release; release 1.3's are listed.
+RELEASE_LEVELS := bsf_lane bsf_top bsf_top_eco bsf_lane_spares bsf_top_spares bsf_top_metal
+RELEASE_SUMS := flow/release_sums_record-04.txt
 .PHONY: release-sums
 release-sums: $(foreach level,$(RELEASE_LEVELS),$(BUILD)/$(level)/final.gds)
 	@cd $(BUILD) && md5sum $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level)/final.,def v gds)) | tee release_sums.txt
+	@grep -vxFf $(BUILD)/release_sums.txt $(RELEASE_SUMS) > $(BUILD)/release_sums.diff || true
+	@if [ -s $(BUILD)/release_sums.diff ]; then \
+	  echo "release sums: FAIL, differ from $(RELEASE_SUMS):"; cat $(BUILD)/release_sums.diff; exit 1; \
+	fi
+	@echo "release sums: PASS, the $$(grep -c . $(RELEASE_SUMS)) sums of $(RELEASE_SUMS) are equal"
 
 define draw_layout
 @mkdir -p $(dir $(3))
