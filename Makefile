@@ -256,15 +256,38 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
 	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
-# every level from its sources to GDS, the top's ECO on the released top, the spares in both, and the metal-only
-# change of the top. The sign-off and own checks are those of release 1.3, whose lane is release 1.2's. The lane
-# goes first because the top's runs judge the lane's. Every step runs, and the last line names those that failed.
-SIGNOFF_STEPS := spares-lane-signoff checks-lane-spares metal-signoff checks-top-metal checks-metal-bad release-sums
+# Every level from its sources to GDS, the top's ECO on the released top, the spares in both, and the metal-only
+# change of the top. The sign-off and own checks are those of release 1.3, whose lane is release 1.2's. Once the
+# lane is built, two chains run side by side: the lane's sign-off and checks, and the top's releases, whose
+# sign-off waits for the lane's report, which its levels check reads. Every step runs, each into its own log,
+# and the last line names the steps that failed.
+SIGNOFF_LANE_STEPS := spares-lane-signoff checks-lane-spares
+SIGNOFF_TOP_STEPS := metal metal-signoff checks-top-metal
+SIGNOFF_STEPS := spares-lane $(SIGNOFF_LANE_STEPS) $(SIGNOFF_TOP_STEPS) checks-metal-bad release-sums
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+# $(1) steps, one after the other
+define signoff_chain
+for step in $(1); do \
+  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+  echo "$$(date +%H:%M:%S) $$step: exit $$(cat $(SIGNOFF_LOGS)/$$step.status)"; \
+done
+endef
+
 .PHONY: signoff
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_chain,spares-lane)
+	@( $(call signoff_chain,$(SIGNOFF_LANE_STEPS)) ) & \
+	( $(call signoff_chain,metal); \
+	  while [ ! -f $(SIGNOFF_LOGS)/spares-lane-signoff.status ]; do sleep 20; done; \
+	  $(call signoff_chain,metal-signoff checks-top-metal) ) & \
+	wait
+	@$(call signoff_chain,checks-metal-bad release-sums)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "==== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed"

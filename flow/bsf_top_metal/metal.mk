@@ -1,5 +1,6 @@
 # release 1.3: CLOCK_CTRL, made in metal with the spares of release 1.2's routed top
 METAL_DIR := $(BUILD)/bsf_top_metal
+METAL_CHECKS_DIR := $(BUILD)/metal_checks
 METAL_RTL_PATCH := eco/bsf_top_rtl_capture.patch
 METAL_TB_PATCH := eco/bsf_top_tb_capture.patch
 
@@ -108,16 +109,21 @@ metal: $(METAL_DIR)/reports/layers.txt $(METAL_DIR)/reports/masks.txt
 METAL_SETTINGS := $(SPARES_LANE_SETTINGS) CHECKS_DIR=$(METAL_CHECKS_DIR) CHECKS_TOP=$(METAL_DIR) \
   CHECKS_TOP_SDC=$(bsf_top_metal_SDC) CHECKS_SIGNOFF_TOP=$(BUILD)/signoff/bsf_top_metal_full/report.json
 METAL_TOP_CHECKS := check-spares-metal check-floorplan-top-metal check-scan-top check-xcheck-rtl-metal check-xcheck-top \
-  check-hold-top-metal check-power-top check-power-metal check-power-free check-slvt-top check-clocks-top check-flat-top \
+  check-hold-top-metal check-power-top check-power-free check-slvt-top check-clocks-top check-flat-top \
   check-capture-top check-gate-metal check-capture-free check-capture-free-netlist
+METAL_CHECKS_JOBS ?= 3
 
+# Three checks at a time in one make, which runs their shared steps once; each check's output is kept together.
+# The comparison of the idle power with release 1.2's reads the power check's result, so it runs last.
 .PHONY: checks-top-metal check-floorplan-top-metal check-xcheck-rtl-metal check-hold-top-metal check-power-metal
 checks-top-metal:
-	@failed=0; \
-	for target in $(METAL_TOP_CHECKS); do \
-	  $(MAKE) --no-print-directory $(METAL_SETTINGS) $$target || failed=$$((failed + 1)); \
-	done; \
-	echo "$(words $(METAL_TOP_CHECKS)) checks, $$failed failed"; test $$failed -eq 0
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@$(MAKE) --no-print-directory -k -j $(METAL_CHECKS_JOBS) --output-sync=target $(METAL_SETTINGS) $(METAL_TOP_CHECKS) \
+	  > $(METAL_CHECKS_DIR)/checks.log 2>&1; status=$$?; cat $(METAL_CHECKS_DIR)/checks.log; \
+	$(MAKE) --no-print-directory $(METAL_SETTINGS) check-power-metal || status=1; \
+	failed=$$(grep -c '^make\[[0-9]*\]: \*\*\* \[.*\] Error' $(METAL_CHECKS_DIR)/checks.log); \
+	echo "$$(( $(words $(METAL_TOP_CHECKS)) + 1 )) checks, $$failed failed in the first $(words $(METAL_TOP_CHECKS)), make status $$status"; \
+	test $$status -eq 0
 
 check-floorplan-top-metal:
 	@$(call checks_need,$(METAL_DIR)/final.def $(SPARES_LANE)/views/bsf_lane.lef)
