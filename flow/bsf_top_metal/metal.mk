@@ -88,7 +88,7 @@ METAL_DIE := 414.072 241.92
 METAL_WINDOWS := 42 25
 metal-signoff: metal $(BUILD)/signoff/bsf_lane_spares_full/report.json
 	signoff run signoff/bsf_top_metal.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_metal_full
-	@python3 scripts/metal/windows.py --def $(METAL_DIR)/final.def --layers $(METAL_DIR)/reports/layers.txt \
+	@python3 scripts/metal/windows.py --def $(METAL_DIR)/final.def --start $(SPARES_TOP)/final.def --layers $(METAL_DIR)/reports/layers.txt \
 	  --draw record=$(BUILD)/signoff/bsf_top_metal_full/drc --die $(METAL_DIE) --grid $(METAL_WINDOWS) \
 	  --out $(METAL_DIR)/reports/windows.txt
 

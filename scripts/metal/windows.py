@@ -4,7 +4,8 @@
 Sign-off's DRC runs its deck on a draw of the die's windows, a grid of
 columns by rows, and leaves the GDS of each window it read in its drc folder.
 This takes the wires and vias of the nets that the change drew anew (the nets
-of layers.py's report), finds the grid windows that they cross, and places
+of layers.py's report), less those that the layout before the change has
+already where it is given, finds the grid windows that they cross, and places
 each window of each draw on the grid cell that its layers cover most. It lists
 every crossed window with the draws that read it, and counts those that no
 draw read. A draw folder without windows, a window that cannot be placed, or a net of
@@ -56,6 +57,7 @@ def window_cells(folder, width, height):
 def main():
     parser = argparse.ArgumentParser(description="DRC windows crossed by a metal-only change")
     parser.add_argument("--def", dest="def_path", required=True, help="the changed layout")
+    parser.add_argument("--start", help="the layout before the change; its shapes are left out")
     parser.add_argument("--layers", required=True, help="the report of layers.py")
     parser.add_argument("--draw", action="append", default=[], help="NAME=FOLDER of a sign-off run's drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("X_UM", "Y_UM"))
@@ -75,13 +77,17 @@ def main():
         print(f"windows: no net in {args.layers}", file=sys.stderr)
         return 1
     entries = layers.entries(args.def_path, "NETS")
+    before = layers.entries(args.start, "NETS") if args.start else {}
     crossed = {}
     for name in names:
         if name not in entries:
             print(f"windows: {name} is not in {args.def_path}", file=sys.stderr)
             return 1
         shapes, _ = layers.shapes(entries[name])
+        kept = set(layers.shapes(before[name])[0]) if name in before else set()
         for kind, layer, place in shapes:
+            if (kind, layer, place) in kept:
+                continue
             if kind == "wire":
                 x0, y0, x1, y1 = (value / args.units for value in place)
             else:
