@@ -318,3 +318,13 @@ check-metal-scripts-bad:
 	fi
 	@grep -q '1 touched nets are not in .*routed_short.def: b' $(BUILD)/metal_scripts_bad/splice.log || { echo "the splice failed for another cause"; exit 1; }
 	@echo "the layer comparison refuses moved supply wires and the splice a missing net"
+
+# map of the top's registers and spare clusters with the change's new wires, drawn from the spare check's list
+doc/images/bsf_top_metal.png: $(METAL_CHECKS_DIR)/spares/bsf_top.txt $(METAL_DIR)/reports/layers.txt scripts/spares/picture.py
+	@python3 scripts/spares/picture.py --def $(METAL_DIR)/final.def --registers $(SPARES_TOP)/survey/registers.txt \
+	  --lef $(SPARES_LANE)/views/bsf_lane.lef $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef) \
+	  --spares $< --start $(SPARES_TOP)/final.def --layers $(METAL_DIR)/reports/layers.txt --out $(METAL_CHECKS_DIR)/spares/bsf_top.svg
+	@convert $(METAL_CHECKS_DIR)/spares/bsf_top.svg -colors 16 PNG8:$@
+
+.PHONY: metal-image
+metal-image: doc/images/bsf_top_metal.png

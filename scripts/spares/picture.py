@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--registers", required=True, help="survey's register list")
     parser.add_argument("--spares", required=True, help="spare list of the spare check")
     parser.add_argument("--out", required=True, help="SVG to write")
+    parser.add_argument("--start", help="the layout before a metal-only change, whose new wires are drawn")
+    parser.add_argument("--layers", help="the change's report of layers.py, naming the nets it drew anew")
     args = parser.parse_args()
 
     blocks = read_blocks(args.lef)
@@ -52,10 +55,27 @@ def main():
         fields = line.split()
         registers.append((float(fields[2]), float(fields[3])))
     clusters = {}
+    used = set()
     for line in open(args.spares):
         fields = line.split()
         if len(fields) >= 5 and fields[1].startswith("spare_") and fields[2].startswith("SDFH"):
             clusters.setdefault(fields[0], []).append((float(fields[3]), float(fields[4])))
+        if len(fields) >= 7 and fields[1].startswith("spare_") and fields[-1] == "used":
+            used.add(fields[0])
+
+    # the wires and vias that a metal-only change drew, which the layout before it lacks
+    segments = []
+    if args.start and args.layers:
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "metal"))
+        import layers
+        names = [line.split()[0] for line in open(args.layers).read().splitlines()[1:] if len(line.split()) > 3]
+        before = layers.entries(args.start, "NETS")
+        after = layers.entries(args.def_path, "NETS")
+        for name in names:
+            kept = set(layers.shapes(before[name])[0]) if name in before else set()
+            for shape in layers.shapes(after[name])[0]:
+                if shape[0] == "wire" and shape not in kept:
+                    segments.append([value / units for value in shape[2]])
     if not registers or not clusters:
         sys.exit("picture: no register or no spare flip-flop to draw")
 
@@ -80,11 +100,19 @@ def main():
     for name, points in sorted(clusters.items()):
         cx = sum(point[0] for point in points) / len(points)
         cy = sum(point[1] for point in points) / len(points)
-        parts.append(f'<rect x="{x(cx) - 5:.1f}" y="{y(cy) - 5:.1f}" width="10" height="10" fill="#d04020"/>')
+        stroke = ' stroke="black" stroke-width="2.5"' if name in used else ""
+        parts.append(f'<rect x="{x(cx) - 5:.1f}" y="{y(cy) - 5:.1f}" width="10" height="10" fill="#d04020"{stroke}/>')
+    # each wire as a filled bar, which the converter draws in its colour where it greys out thin lines
+    for x0, y0, x1, y1 in segments:
+        left, right = sorted((x(x0), x(x1)))
+        top, bottom = sorted((y(y0), y(y1)))
+        parts.append(f'<rect x="{left - 1.5:.1f}" y="{top - 1.5:.1f}" width="{right - left + 3:.1f}" '
+                     f'height="{bottom - top + 3:.1f}" fill="#00b000"/>')
     parts.append("</svg>")
     with open(args.out, "w") as file:
         file.write("\n".join(parts) + "\n")
-    print(f"picture: {len(registers)} registers, {len(macros)} macros, {len(clusters)} clusters")
+    print(f"picture: {len(registers)} registers, {len(macros)} macros, {len(clusters)} clusters, {len(used)} of them "
+          f"with used spares, {len(segments)} new wires")
     return 0
 
 
