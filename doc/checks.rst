@@ -219,6 +219,10 @@ The spare check is given the list with ``--used``. Each listed spare must be in 
 
 The hold-fix check needs no list, because it tells a used spare delay cell by its connections. Such a cell is in no repair stage's DEF, so it is given as unassigned. Its list of counted cells (``--cells``) gives each cell's master, area and mode.
 
+``make checks-top-metal`` runs every own check of the top on release 1.3's layout, with release 1.2's lane and the top's settings pointed at ``build/bsf_top_metal`` and its functional constraints (``constraints/bsf_top_eco_func.sdc``): the spare check above, the floorplan check, the scan shift through all 72 chains with release 1.3's chain table, the four-state start on release 1.3's RTL and on the final netlists, the hold-fix share, the idle power with ``CAPTURE_FREE`` at its reset value and its comparison with release 1.2's run of record (``flow/bsf_top_metal/release_power.txt``, 0.1 points allowed), the SLVT share, the clock trees, flat timing, the shift capture proof, and the capture gate's checks below. The lane's own checks are those of release 1.2 (``make checks-lane-spares``), since the lane is release 1.2's. Outputs go to ``build/metal_checks``.
+
+The capture gate is checked three ways. ``check-gate-metal`` is ``check-gate-eco`` on release 1.3's RTL and testbench with the bit clear, and counts no edge while the gate's enable and test enable are both low. ``check-capture-free`` runs the testbench's ``capture`` test and the ``idle`` and ``workload`` runs with ``+capture_free=1`` as sign-off runs them, then the ``capture`` and ``idle`` runs with a monitor on the gate (``scripts/checks/capture_free.sv``, connected by ``scripts/checks/capture_probe.py``): with the bit clear no edge may pass while the enable is low or while the testbench holds the ingress quiet, and with the bit set every edge must pass. ``check-capture-free-netlist`` runs the same monitor on all 50 clones of release 1.3's final netlist. ``check-power-free`` measures the idle power with the bit set, which is stated as the cost of the way back and not judged against the limit, since the limit holds with the bit at its reset value. A run that fails or a report that is not read still fails it.
+
 Bad inputs
 ----------
 
@@ -275,4 +279,12 @@ check-hold-metal-bad      release 1.2's top DEF, edited by    the spliced ``spar
                                                               ``spare_c12_delay9`` still counts. The copies have no sign-off
                                                               report, so each run fails on the slack alone and the lists of
                                                               counted cells are compared.
+check-capture-free-bad    release 1.2's RTL, and              the ``capture`` run fails on release 1.2's RTL, where ``0x0018``
+                          ``metal_bad/capture_free_cut.       answers DECERR, and the monitor fails the copy in which the bit
+                          patch`` on a copy of release        does not reach the gate (no edge passes with the bit set)
+                          1.3's RTL
+check-gate-metal-bad      ``capture_gate_open.patch`` on a    the gate's test enable inverted, as for ``check-gate-bad``
+                          copy of release 1.3's RTL
+check-metal-scripts-bad   ``metal_bad/start.def`` and its     the layer comparison refuses a layout whose supply wire moved,
+                          copies                              and the splice a scratch layout that lacks a touched net
 ========================  ==================================  ===================================================================

@@ -177,7 +177,7 @@ E11  minor     Synthesis of the patched RTL gave the capture    The first sessio
 Release 1.2
 -----------
 
-Release 1.2 adds spare cells to both levels (:doc:`floorplan`, Spare cells). The review of release 1.1 left the findings F4 to F6, and S1 to S5 came up while the spares were added and checked.
+Release 1.2 adds spare cells to both levels (:doc:`floorplan`, Spare cells). The review of release 1.1 left the findings F4 to F6, and S1 to S5 came up while the spares were added and checked. The review of release 1.2 left F7 to F11, on the own checks of releases 1.1 and 1.2, on the repeat of its run of record and on the top's worst path.
 
 ===  ========  ===============================================  ===============================================  ==========================
 id   severity  failing case                                     fix                                              test or run
@@ -209,4 +209,70 @@ S5   minor     Moving one cluster out of reach does not fail    The bad layout m
                the lane's spare check: every lane register      flip-flops reach the worst register, and a       ``check-spares-tiny``
                lies within 25 um of two clusters.               small layout of two clusters shows the single
                                                                 move.
+F7   minor     The flat timing and idle power checks of the     Each release's settings name the top's           ``check-flat-top`` and
+               top read release 1.0's functional constraints    functional constraints (``CHECKS_TOP_SDC``),     ``check-power-top`` on
+               on the layouts of releases 1.1 and 1.2, whose    which these checks read. Run again with their    release 1.1's and 1.2's
+               own constraints drop the false path to the       own, both releases give the figures of their     layouts
+               chain outputs. A later release whose             runs of record (:doc:`checks`, Checks of
+               constraints differ more would be checked         release 1.2).
+               against the wrong ones.
+F8   minor     The floorplan check's rule that follows a chain  A small layout of eight chains that end in such  ``check-floorplan-gate-
+               through the AND gate at a chain output had no    gates, one held by ``scan_mode`` and one by      bad``
+               bad case, so a rule that passed any AND gate     ``scan_en`` inverted, must fail at exactly
+               would have gone unseen.                          those two chains.
+F9   minor     The request's gate held open, with               None on the RTL, because the gate acts only on   ``check-random-start-
+               ``request_started`` taken from ``request``       a request drawn at power-on.                     bad``, ``check-xcheck-
+               alone, was never tried. It survives seeds 1 to   ``check-random-start-bad`` runs and reports the  top``
+               8 of the random start, which sees it only where  mutant, and the four-state start on the
+               the drawn request writes ``CTRL`` or ``FORMAT``  netlists covers the gate (E7).
+               (seeds 86 and 250 of 9 to 256).
+F10  none      A clean ``make signoff`` of 1ba0fc7 repeated     None. The 15 sums of ``record-04`` are kept in   ``make release-sums``, the
+               ``record-04``: every sign-off and own check      ``flow/release_sums_record-04.txt``, and         last step of ``make
+               passed and the 15 checksums of ``make            ``make release-sums`` fails when a rebuild of    signoff`` (``record-05``)
+               release-sums`` were equal.                       releases 1.0 to 1.2 differs from them.
+F11  minor     The top's worst setup path at SS (tile buffer    Stated in :doc:`floorplan` (Worst setup path):   sign-off's ``slack`` of
+               0's fill handshake to tile buffer 7, +17.4 ps)   the path and what bounds it. Nothing in the      ``record-05``
+               bounds any faster speed grade.                   design changes.
+===  ========  ===============================================  ===============================================  ==========================
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``CLOCK_CTRL`` as a metal-only change of release 1.2's top (:doc:`metal`). M1 to M8 came up while the change was made and checked.
+
+===  ========  ===============================================  ===============================================  ==========================
+id   severity  failing case                                     fix                                              test or run
+===  ========  ===============================================  ===============================================  ==========================
+M1   major     The read-back gate on ``u_regs.done_data[0]``'s  The read term is ORed into both inputs of the    ``paths.tcl`` reports,
+               worst input (+49.4 ps at SS) left that path at   AO221's first product, whose slack is 396 ps     sign-off's ``slack``
+               -50 ps with the detour to the nearest cluster.   and more.
+M2   major     A reset net chosen by random simulation of       Every net that the patch reads is traced to      sign-off's ``equiv`` and
+               release 1.2's netlist was an OA21 output that    its source through buffers and inverters alone,  ``rtl``
+               equals the core reset in nearly every state, so  and the proof judges the result.
+               the new register's next state differed.
+M3   minor     The touched nets routed anew lost their old      The touched nets keep their wires, and new       ``reports/layers.txt``,
+               wires, and with them shapes on M6: eleven masks  wires keep to M1 to M5 except on nets that       ``reports/masks.txt``
+               differed from release 1.2's.                     already reach higher. Nine masks differ.
+M4   minor     A spare flip-flop keeps its name, so no proof    Sign-off's equivalence pairs the register by     sign-off's ``equiv``,
+               pairs it with the RTL's register by name. A      its next state once the logic is right. The      ``frozen``
+               copy renamed after the RTL counted as one cell   instance keeps its spare name.
+               removed and one added in the frozen table.
+M5   minor     The hold-fix check told spares by their names,   A cell counts by its connections: a spare whose  ``check-hold-metal-bad``
+               so a spare delay cell wired in to mend hold      inputs are tied and outputs open is left out,
+               would not count, and a hold cell renamed like a  any other delay or hold cell counts.
+               spare would be lost.
+M6   minor     The spare check could not tell used spares from  ``--used`` reads the change's list: listed       ``check-spares-metal``,
+               spares left wired by mistake.                    spares must be wired as listed, every other      ``check-spares-metal-bad``
+                                                                spare tied with its outputs open, and share and
+                                                                reach count the spares that remain.
+M7   major     ``check-gate-eco`` counts the capture gate's     ``check-capture-free`` puts a monitor on the     ``check-capture-free``,
+               edges only while its test enable is low. From    gate: with the bit clear no edge passes while    ``check-capture-free-
+               release 1.3 the bit drives that pin, so a gate   the enable is low or the ingress is quiet, and   netlist``, ``check-capture-
+               held open whatever the bit passed it.            with the bit set every edge passes. The gate     free-bad``
+                                                                held open and the bit cut off the gate fail it.
+M8   major     In the first ``make signoff`` of release 1.3     The folder is defined before the settings that   ``make signoff``
+               the own checks' folder was a make variable       name it. The record's checks write under         (``record-05``)
+               defined after the settings that named it, so     ``build/metal_checks``.
+               the checks wrote at the root and would have
+               read their own results from the wrong place.
 ===  ========  ===============================================  ===============================================  ==========================

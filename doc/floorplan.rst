@@ -235,7 +235,7 @@ left for the port, buffers, wire and OR gate     -25                 257
 
 A gate at the root cannot close before any wire is counted. The gate is therefore cloned at each leaf of the ingress tree that clocks capture registers (50 clones), each taking its leaf buffer's input net. The capture registers keep the leaf buffer's place in the tree, and a leaf buffer left without registers is removed (46 of 50). The path from the port is a buffer at the pin, a two-input OR gate at its strongest size amid the clones (an OR of more inputs from synthesis is split, so that the port passes only this one; ``runs/eco-05.rst``, eco-07), and a BUFx12f for each group of up to 13 clones, which took 223 ps on the ECO's own extraction of run ``eco-03`` (``runs/eco-01.rst``). Sign-off gives the worst clone +24.3 ps at SS with the 5% derates, and the enable is the worst setup path of the top at TT (+139.2 ps), in the run of record ``record-03`` (+20.5 and +138.8 ps in ``record-02``). Its hold slack is +132.5 ps at FF. The enable's flip-flop terms start from registers of the same branch and leave over 400 ps.
 
-The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them.
+The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them. From release 1.3 an OR gate of cluster c08 stands between the two and adds ``CAPTURE_FREE``, which comes from the register block through three spare buffers (:doc:`metal`).
 
 Worst setup path
 ----------------

@@ -167,6 +167,21 @@ top's own logic            44,895  2.847       24.925        11.4%   4.636      
 
 The capture gate takes 1.795 mW off the ingress's idle power. With the known start, the clock and reset unit, which now holds the two ``cfg_start`` registers and their logic, idles at 0.349 mW against 0.342 mW in ``record-02``, and the row of lanes and ports, which holds the chain outputs' gates, draws 1.137 mW at full load against 1.237 mW, since the chain outputs no longer toggle outside the shift. The register block and the AXI slave now draw more than half of the top's idle power. They stay on the free branch and on ``clk_cfg``, because they must take an AXI request in the cycle it is offered, answer reads and count link events at any time. A gate there would need enables from the AXI request path and from every lane's events, across the die, and is not part of release 1.1. The clock and reset unit keeps the synchronizers and the ``clk_cfg`` divider running. The SRAMs are not in these figures. In the same sessions their typical-only views give them 4.125 mW in idle, all of it leakage, and 95.286 mW at full load (``idle.txt`` and ``workload.txt`` beside the block's ``ratio.txt``).
 
+Release 1.3 adds ``CAPTURE_FREE`` (:doc:`metal`). With the bit at its reset value the capture gate works as in release 1.1, and the limit of 15% is judged so. The bit costs the idle power that the capture gate saves, since it holds the gate open. The figures below are those of the own checks of the run of record ``record-05`` (``runs/record-05.rst``): ``check-power-top`` with the bit clear, and ``check-power-free``, whose ``idle`` and ``workload`` runs write ``CLOCK_CTRL`` to 1 after the resets (``build/metal_checks/power_free/bsf_top/ratio.txt``).
+
+====================================  ===========================  ===========================  ===========================
+level                                 release 1.3, bit clear       release 1.3, bit set         release 1.2 (``record-04``)
+------------------------------------  ---------------------------  ---------------------------  ---------------------------
+\                                     idle, full load (mW), ratio  idle, full load (mW), ratio  idle, full load (mW), ratio
+====================================  ===========================  ===========================  ===========================
+lane (lane 0)                         0.146, 10.723, 1.4%          not run                      0.146, 10.723, 1.4%
+whole block, top and eight lanes      4.020, 110.268, 3.6%         5.809, 110.479, 5.3%         4.017, 110.265, 3.6%
+top's own logic, without the lanes    2.849, 24.933, 11.4%         4.638, 25.137, 18.5%         2.847, 24.929, 11.4%
+ingress, by the unit served           0.295, 5.262, 5.6%           2.084, 5.465, 38.1%          0.295, 5.262, 5.6%
+====================================  ===========================  ===========================  ===========================
+
+With the bit clear every ratio passes and equals release 1.2's to the first decimal: the block idles 3 uW higher and the top's own logic 2 uW, the new wires and the spares now switching with the register block's clock. ``check-power-metal`` holds each ratio to release 1.2's within 0.1 points. With the bit set the capture registers take every edge again and the ingress idles at 2.084 mW, 1.789 mW more than with the bit clear, which is the cost of the way back. The top's own logic then idles at 18.5% of its full load, as release 1.0's did (18.4%), over the limit of 15%, while the whole block stays at 5.3%. The bit is meant for a fault of the capture gate, and the limit is judged with it at its reset value. The lane's runs are those of release 1.2's lane, and the lane was not run with the bit set, since the bit acts only at the top.
+
 SRAMs and register files
 ------------------------
 
@@ -231,6 +246,8 @@ The change is judged by a sign-off configuration of its own whose frozen table s
 
 A fix of one or two gates within the reach closes on a path with the level's usual setup slack. Slower paths need a shorter detour or a larger spare, and hold is mended with the clusters' delay cells.
 
+Release 1.3 is the first such change, made at the top with 18 of its spares (:doc:`metal`). Its spare flip-flop is stitched into chain 4, so that chain is one register longer than in release 1.2, and its chain table is ``reports/scan_chains.rpt`` in ``build/bsf_top_metal``.
+
 Hand-off views
 --------------
 
@@ -258,6 +275,8 @@ file                              content
 The logs of the constraint sessions are kept in ``build/handoff/logs/`` and the check reports in ``build/handoff/check/``. Neither folder is delivered.
 
 Release 1.2 is delivered the same way from its own layouts, under ``build/handoff/release_1.2/bsf_lane/`` and ``build/handoff/release_1.2/bsf_top/`` (``make views-spares``). Each folder also holds ``<level>_spares.txt``, the list of the level's spares that the spare check writes: the spares of each cluster, then one line a spare with its cluster, instance, master, centre in um and tie cells. The manifest covers it. The top's timing views and checks read the lane of release 1.2, whose abstract is release 1.0's exactly.
+
+Release 1.3 is delivered under ``build/handoff/release_1.3/`` (``make views-metal``). Its ``bsf_top/`` folder holds the files of release 1.3's top in the same form, each mode's constraints read alone at every corner, and its spare list marks the 18 spares that the change used (``used`` in its last column, ``spare`` for the others). Its ``bsf_lane/`` folder is release 1.2's lane hand-off, copied after its manifest is checked.
 
 Constraints
 ~~~~~~~~~~~

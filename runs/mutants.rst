@@ -30,7 +30,7 @@ draw   change                                           why no test at the ports
 Release 1.1
 -----------
 
-The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` test added to the testbench. On the ECO's first sign-off (``eco-03``), in the run of record of the capture gate alone (``record-02``), with the known start added (``so-eco-08``) and in the run of record of release 1.1 (``record-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. In ``record-03`` two control draws fall in the known start, ``cfg_start[0]`` stuck at 0 and the AND that holds the configuration reset inverted, and the ``idle`` run catches both, since the configuration side then never leaves its reset. A mutant that left ``cfg_started`` always set, or the request's gate always open, was not drawn, and by reasoning would survive every run of the testbench on the RTL, which passes without the known start; only the four-state start on the netlists sees it (:doc:`../doc/eco`, Tests). The random start of the ``randstart`` test fails the first on every seed, in a copy with ``cfg_started`` tied to 1 (``make check-random-start-bad``, :doc:`../doc/eco`, A random start). The request's gate held open was not tried, and sign-off's draw does not run that test. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
+The ECO's sign-off draws its mutants from the patched top, with the ``gaps`` test added to the testbench. On the ECO's first sign-off (``eco-03``), in the run of record of the capture gate alone (``record-02``), with the known start added (``so-eco-08``) and in the run of record of release 1.1 (``record-03``) the draw caught 26 of 30 (86.7%, against 85%) and 20 of 20 in control logic. In ``record-03`` two control draws fall in the known start, ``cfg_start[0]`` stuck at 0 and the AND that holds the configuration reset inverted, and the ``idle`` run catches both, since the configuration side then never leaves its reset. A mutant that left ``cfg_started`` always set, or the request's gate always open, was not drawn, and by reasoning would survive every run of the testbench on the RTL, which passes without the known start; only the four-state start on the netlists sees it (:doc:`../doc/eco`, Tests). The random start of the ``randstart`` test fails the first on every seed, in a copy with ``cfg_started`` tied to 1 (``make check-random-start-bad``, :doc:`../doc/eco`, A random start). With the request's gate held open the test passes seeds 1 to 8 and fails only seeds 86 and 250 of 9 to 256, where the drawn request writes ``FORMAT``, so ``make check-random-start-bad`` reports that copy without judging it. Sign-off's draw does not run that test. Draws 3, 8 and 30 survive as in release 1.0, with the reasons above. Draw 7 is new:
 
 =====  ===============================================  ==============================================================
 draw   change                                           why no test at the ports sees it
@@ -41,3 +41,10 @@ draw   change                                           why no test at the ports
 =====  ===============================================  ==============================================================
 
 Draw 7 got a test of its own, ``check-gate-eco`` (:doc:`../doc/checks`, Checks of the ECO), which counts the gate's edges while its enable is low in the ``idle`` and ``gaps`` runs of the patched RTL. The design gives none. With the mutant planted by hand in a copy of the patched RTL (``tests/cases/checks_bad/capture_gate_open.patch``) it gives 3,538 in ``idle`` and 49,233 in ``gaps``, and the check fails. The idle power check would fail on it too, since the capture registers would take every edge again.
+
+Release 1.2 changes no RTL, and its sign-off draws the same mutants from release 1.1's patched top.
+
+Release 1.3
+-----------
+
+Release 1.3's sign-off draws its mutants from the top with both patches (``signoff/bsf_top_metal.toml``), and the testbench has the ``capture`` test of ``CLOCK_CTRL``. The draw is release 1.1's: it catches 26 of 30 (86.7%, against the top's bar of 70%), and draws 3, 7, 8 and 30 survive with the reasons above. With ``CAPTURE_FREE`` at its reset value, draw 7 still holds the capture gate open in the functional mode, and ``check-gate-metal`` counts the gate's edges on release 1.3's RTL as ``check-gate-eco`` does on release 1.1's. With the mutant planted in a copy of release 1.3's RTL, ``check-gate-metal-bad`` sees that check fail. None of the 30 draws falls in the new register's logic. The test of that logic is the ``capture`` run, which fails on release 1.2's RTL and on a copy of release 1.3's RTL in which the bit does not reach the gate (``make check-capture-free-bad``).

@@ -71,6 +71,13 @@ so-spares   sign-off        +73.2   0      +13.3    --        0      3,303.7    
 so-spares   sign-off        +17.4   0      +7.8     --        0      4,760.7     release 1.2's top: levels fails (``spares-01.rst``)
 record-04   sign-off        +73.2   0      +13.3    --        0      3,303.7     run of record, release 1.2's lane: SIGNOFF PASS (``record-04.rst``)
 record-04   sign-off        +17.4   0      +7.8     --        0      4,760.7     run of record, release 1.2's top: SIGNOFF PASS (``record-04.rst``)
+metal-01a   metal, est.     -72.1   -135   -8.7     --        --     4,760.7     read-back on the register's D: too slow (``metal-01.rst``)
+metal-01b   metal, final    -49.8   -74    +8.9     --        0      4,760.7     read-back on the worst input, far data bit (``metal-01.rst``)
+so-metal    sign-off        +17.4   0      +7.8     --        0      4,760.7     nets routed anew, 11 masks: SIGNOFF PASS (``metal-01.rst``)
+metal-01c   metal, final    +5.4    0      +8.9     --        0      4,760.7     wires kept, 9 masks; the layout of record (``metal-01.rst``)
+metal-02    sign-off        +17.3   0      +7.8     --        0      4,760.7     make signoff of d5c672e: PASS, checks stopped (``metal-01.rst``)
+record-05   sign-off        +73.2   0      +13.3    --        0      3,303.7     run of record, release 1.2's lane: SIGNOFF PASS (``record-05.rst``)
+record-05   sign-off        +17.4   0      +7.8     --        0      4,760.7     run of record, release 1.3's top: SIGNOFF PASS (``record-05.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.
