@@ -71,6 +71,24 @@ bsf_top_eco,setup_slack_ns,0.017379
 bsf_top_eco,synth_cells,16184
 bsf_top_eco,timed_endpoints,30061
 bsf_top_eco,wire_length_um,583625
+bsf_top_metal,bench_idle_end_ns,3119.9
+bsf_top_metal,bench_idle_start_ns,106.1
+bsf_top_metal,bench_pixels_per_cycle,64
+bsf_top_metal,bench_workload_end_ns,40919.2
+bsf_top_metal,bench_workload_start_ns,38690.4
+bsf_top_metal,cell_area_um2,4760.73
+bsf_top_metal,core_area_um2,98760
+bsf_top_metal,die_area_um2,100172
+bsf_top_metal,excepted_endpoints,5930
+bsf_top_metal,exceptions,15
+bsf_top_metal,hold_slack_ns,0.007759
+bsf_top_metal,max_delays_ns,10.941
+bsf_top_metal,period_ns,0.941
+bsf_top_metal,power_mw,131.54
+bsf_top_metal,setup_slack_ns,0.017347
+bsf_top_metal,synth_cells,16270
+bsf_top_metal,timed_endpoints,30115
+bsf_top_metal,wire_length_um,585003
 bsf_top_spares,bench_idle_end_ns,3119.9
 bsf_top_spares,bench_idle_start_ns,106.1
 bsf_top_spares,bench_pixels_per_cycle,64
