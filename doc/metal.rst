@@ -118,7 +118,7 @@ the slave's decode (``metal_hit_range``)          +827.2     +1334.9    +457.8  
 the register's ``QN``, every load                 +161.5     +520.2     +81.9      +32.1
 ================================================  =========  =========  =========  =========
 
-In the shift mode the test-enable OR is held by ``scan_mode``, and the only hold path of the new register is its chain, +81.9 ps at SS and +32.1 ps at FF. Sign-off's slack of the whole top is that of release 1.2 at SS (+17.4 ps) and at FF (+7.8 ps hold), on the same path as before.
+In the shift mode the test-enable OR is held by ``scan_mode``, and the only hold path of the new register is its chain, +81.9 ps at SS and +32.1 ps at FF. Sign-off's worst slack of the top is +17.3 ps setup at SS, on release 1.2's worst path (+17.4 ps there), and +7.8 ps hold at FF, as in release 1.2.
 
 The register block's leaf took one sink more. Its mean clock arrival moved from 565.4 to 566.0 ps at SS and from 323.2 to 323.5 ps at FF, and the new register's clock pin sees 566.1 and 323.6 ps (``reports/leaf_before_*.txt``, ``leaf_after_*.txt``). The skew of ``clk_core`` across the block is given in ``runs/record-05.rst``.
 
