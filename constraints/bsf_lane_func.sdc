@@ -69,13 +69,14 @@ foreach group {tx_first_stages core_first_stages fifo_storage} {
   if {![llength [set $group]]} { error "$group: no register found" }
 }
 
-# gray write pointer and write-side reset state into clk_tx: one clk_core period keeps the bits of one pointer value
-# apart from the next, so the read side never samples two changed bits
+# gray write pointer and write-side reset request into clk_tx: the pointer moves one Gray step an edge while the read
+# side runs, and the request falls an edge after the pointer is cleared, so one clk_core period keeps each change
+# apart from the next and the read side never samples two changed bits
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to $tx_first_stages
 # the synchronizer resolves what hold would check
 set_false_path -hold -from [get_clocks clk_core] -to $tx_first_stages
 
-# gray read pointer into clk_core: one clk_tx period, for the same reason
+# gray read pointer and the read side's reset acknowledge into clk_core: one clk_tx period, for the same reason
 set_max_delay -ignore_clock_latency 1600 -from [get_clocks clk_tx] -to $core_first_stages
 # the synchronizer resolves what hold would check
 set_false_path -hold -from [get_clocks clk_tx] -to $core_first_stages

@@ -30,19 +30,27 @@ module bsf_tx_fifo (
   reg  [5:0] rd_seen;
   wire [5:0] rd_gray_sync;
   reg  [5:0] rd_sync_bin;
+  wire       wr_reset_ack;
 
+  // The read side samples the Gray write pointer, which changes by one step at a time while the read side runs.
+  // A write-side reset therefore holds the read side in reset first (wr_in_reset), clears the pointer only once
+  // the read side's acknowledge has returned, and ends its request one edge after the pointer is clear, so that
+  // the read side leaves its reset after it has seen the cleared pointer. The write side takes words again once
+  // the acknowledge has fallen, so the pointer is still clear if another reset begins before then.
   wire wr_active = wr_rst_n & wr_link_rst_n;
-  wire discard = wr_valid & (~wr_link_rst_n | (discarding & ~wr_sos));
-  wire write = wr_valid & wr_active & ~(discarding & ~wr_sos);
+  wire wr_open = wr_active & ~wr_in_reset & ~wr_reset_ack;
+  wire wr_clear = wr_in_reset & wr_reset_ack;
+  wire discard = wr_valid & (~wr_open | (discarding & ~wr_sos));
+  wire write = wr_valid & wr_open & ~(discarding & ~wr_sos);
   wire [5:0] wr_ptr_next = wr_ptr + 6'd1;
   wire full = wr_gray == {~rd_gray_sync[5:4], rd_gray_sync[3:0]};
 
   always @(posedge wr_clk) begin
-    wr_in_reset <= ~wr_active;
+    wr_in_reset <= ~wr_active | (wr_in_reset & ~(wr_reset_ack & wr_gray == 6'd0));
   end
 
   always @(posedge wr_clk) begin
-    if (!wr_active) begin
+    if (wr_clear) begin
       wr_ptr <= 6'd0;
       wr_gray <= 6'd0;
     end else if (write) begin
@@ -62,7 +70,7 @@ module bsf_tx_fifo (
       discarding <= 1'b1;
     else if (!wr_rst_n)
       discarding <= 1'b0;
-    else if (wr_valid && wr_sos)
+    else if (write && wr_sos)
       discarding <= 1'b0;
   end
 
@@ -74,14 +82,14 @@ module bsf_tx_fifo (
   end
 
   always @(posedge wr_clk) begin
-    if (!wr_active)
+    if (!wr_open)
       rd_seen <= 6'd0;
     else
       rd_seen <= rd_sync_bin;
   end
 
   assign wr_drop = discard;
-  assign wr_count = wr_active ? wr_ptr - rd_seen : 6'd0;
+  assign wr_count = wr_open ? wr_ptr - rd_seen : 6'd0;
 
   // read side
   reg  [5:0] rd_ptr;
@@ -127,8 +135,15 @@ module bsf_tx_fifo (
     .q   (wr_reset_sync)
   );
 
+  bsf_sync u_reset_ack_sync (
+    .clk (wr_clk),
+    .d   (wr_reset_sync),
+    .q   (wr_reset_ack)
+  );
+
   // checks
-  never_written_full: assert property (@(posedge wr_clk) disable iff (wr_active !== 1'b1) ##4 ((write && full) == 1'b0));
+  never_written_full: assert property (@(posedge wr_clk) disable iff (wr_open !== 1'b1) ##4 ((write && full) == 1'b0));
+  one_step_while_read: assert property (@(posedge wr_clk) (wr_reset_ack === 1'b0 && !$isunknown(wr_gray)) |=> ($countones(wr_gray ^ $past(wr_gray)) <= 1));
   never_read_empty: assert property (@(posedge rd_clk) disable iff (rd_reset !== 1'b0) ##4 ((rd_en && rd_empty) == 1'b0));
 
 endmodule
