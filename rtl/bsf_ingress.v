@@ -35,11 +35,13 @@ module bsf_ingress (
   reg         beat_last;
   reg [2:0]   beat_pass;
   reg         beat_sos;
+  reg [7:0]   beat_enable;
   reg         skid_valid;
   reg [511:0] skid_data;
   reg         skid_last;
   reg [2:0]   skid_pass;
   reg         skid_sos;
+  reg [7:0]   skid_enable;
 
   wire accept = in_valid && in_ready;
   wire take;
@@ -65,6 +67,7 @@ module bsf_ingress (
       beat_last <= skid_valid ? skid_last : in_last;
       beat_pass <= skid_valid ? skid_pass : in_pass;
       beat_sos <= skid_valid ? skid_sos : in_sos;
+      beat_enable <= skid_valid ? skid_enable : lane_enable;
     end
   end
 
@@ -74,6 +77,7 @@ module bsf_ingress (
       skid_last <= in_last;
       skid_pass <= in_pass;
       skid_sos <= in_sos;
+      skid_enable <= lane_enable;
     end
   end
 
@@ -84,8 +88,9 @@ module bsf_ingress (
   reg [7:0] tile_enable;
 
   wire       first = !in_tile && !discarding;
-  wire [7:0] enable_now = in_tile ? tile_enable : lane_enable;
-  wire       lanes_ready = (fill_ready | ~lane_enable) == 8'hff;
+  // a tile goes to the lanes that were enabled when its first beat was transferred
+  wire [7:0] enable_now = in_tile ? tile_enable : beat_enable;
+  wire       lanes_ready = (fill_ready | ~beat_enable) == 8'hff;
   wire       at_limit = column == 8'd255;
   wire       tile_end = beat_last || at_limit;
 
@@ -117,7 +122,7 @@ module bsf_ingress (
     if (!rst_n)
       tile_enable <= 8'd0;
     else if (store && first)
-      tile_enable <= lane_enable;
+      tile_enable <= beat_enable;
   end
 
   // pass and beam offset of a new tile
@@ -134,7 +139,9 @@ module bsf_ingress (
   assign write_offset = offset;
 
   // status
-  assign receiving = (beat_valid && first) ? lane_enable : (in_tile ? tile_enable : 8'd0);
+  // a first beat waits in the beat register, or in the skid register behind a beat that ends a tile
+  assign receiving = ((beat_valid && first) ? beat_enable : (in_tile ? tile_enable : 8'd0)) |
+                     ((skid_valid && beat_last) ? skid_enable : 8'd0);
   assign holds_beat = beat_valid || skid_valid;
   assign tile_started = store && first;
   assign tile_malformed = store && (beat_last ? !at_limit : at_limit);
