@@ -33,9 +33,7 @@ include scripts/checks/checks.mk
 include flow/bsf_top_eco/eco.mk
 include flow/bsf_top_eco/random_start.mk
 include flow/spares/spares.mk
-include flow/bsf_top_metal/metal.mk
-include flow/bsf_top_metal/tests.mk
--include flow/bsf_top_metal/checks.mk
+include flow/release.mk
 -include ci.mk
 
 lane-synth: $(BUILD)/bsf_lane/synth.v
@@ -253,17 +251,17 @@ doc/images/bsf_lane.png: $(BUILD)/bsf_lane/final.def flow/lib/image.tcl
 	$(call draw_layout,bsf_lane,$<,$@)
 
 # the whole sign-off of the routed lane
-lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v
+lane-signoff: $(BUILD)/bsf_lane/final.gds $(BUILD)/bsf_lane/synth.v $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_lane.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_full
 
-# Every level from its sources to GDS, the top's ECO on the released top, the spares in both, and the metal-only
-# change of the top. The sign-off and own checks are those of release 1.3, whose lane is release 1.2's. Once the
-# lane is built, two chains run side by side: the lane's sign-off and checks, and the top's releases, whose
-# sign-off waits for the lane's report, which its levels check reads. Every step runs, each into its own log,
-# and the last line names the steps that failed.
-SIGNOFF_LANE_STEPS := spares-lane-signoff checks-lane-spares
-SIGNOFF_TOP_STEPS := metal metal-signoff checks-top-metal
-SIGNOFF_STEPS := spares-lane $(SIGNOFF_LANE_STEPS) $(SIGNOFF_TOP_STEPS) checks-metal-bad release-sums
+# Release 1.4: the lane and the top from their sources to GDS, the top's ECO stage and the spares of both, the
+# sign-off of both levels and every own check of both levels on their layouts with the bad cases. The patched
+# copies of the RTL and testbench come first, since both chains read them. Once the lane is built, two chains run side by side: the lane's sign-off and checks, and the top's layout, whose sign-off
+# waits for the lane's report, which its levels check reads. Every step runs, each into its own log, and the
+# last line names the steps that failed.
+SIGNOFF_LANE_STEPS := spares-lane-signoff checks-lane-release
+SIGNOFF_TOP_STEPS := spares-top spares-top-signoff checks-top-release
+SIGNOFF_STEPS := eco-sources spares-lane $(SIGNOFF_LANE_STEPS) $(SIGNOFF_TOP_STEPS) checks-release-bad
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # $(1) steps, one after the other
@@ -277,13 +275,13 @@ endef
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_chain,spares-lane)
+	@$(call signoff_chain,eco-sources spares-lane)
 	@( $(call signoff_chain,$(SIGNOFF_LANE_STEPS)) ) & \
-	( $(call signoff_chain,metal); \
+	( $(call signoff_chain,spares-top); \
 	  while [ ! -f $(SIGNOFF_LOGS)/spares-lane-signoff.status ]; do sleep 20; done; \
-	  $(call signoff_chain,metal-signoff checks-top-metal) ) & \
+	  $(call signoff_chain,spares-top-signoff checks-top-release) ) & \
 	wait
-	@$(call signoff_chain,checks-metal-bad release-sums)
+	@$(call signoff_chain,checks-release-bad)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; \
@@ -292,18 +290,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed"
 
-# Checksums of every release's layout, netlist and GDS. Those of releases 1.0 to 1.2 must equal the run of
-# record's, so that each rebuild is shown to be the release; release 1.3's are listed.
-RELEASE_LEVELS := bsf_lane bsf_top bsf_top_eco bsf_lane_spares bsf_top_spares bsf_top_metal
-RELEASE_SUMS := flow/release_sums_record-04.txt
+# checksums of each level's layout, netlist and GDS
+RELEASE_LEVELS := bsf_lane bsf_top bsf_top_eco bsf_lane_spares bsf_top_spares
 .PHONY: release-sums
 release-sums: $(foreach level,$(RELEASE_LEVELS),$(BUILD)/$(level)/final.gds)
 	@cd $(BUILD) && md5sum $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level)/final.,def v gds)) | tee release_sums.txt
-	@grep -vxFf $(BUILD)/release_sums.txt $(RELEASE_SUMS) > $(BUILD)/release_sums.diff || true
-	@if [ -s $(BUILD)/release_sums.diff ]; then \
-	  echo "release sums: FAIL, differ from $(RELEASE_SUMS):"; cat $(BUILD)/release_sums.diff; exit 1; \
-	fi
-	@echo "release sums: PASS, the $$(grep -c . $(RELEASE_SUMS)) sums of $(RELEASE_SUMS) are equal"
 
 define draw_layout
 @mkdir -p $(dir $(3))

@@ -1,20 +1,21 @@
 CI_OUT := $(BUILD)/constraints/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-spares ci-signoff-metal ci-early-lane ci-early-top check-floorplan check-floorplan-bad
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-spares ci-early-lane ci-early-top check-floorplan check-floorplan-bad
 
-# five groups side by side: the testbench and mutants of each level, the ECO's testbench with its random start,
-# the flow with the checks of what it made, and release 1.3's testbench with its capture gate checks; the patched
-# copies are made first, since three groups read them. Every step runs, and the last line counts them
-CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco,check-random-start,check-random-start-bad ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-floorplan-gate-bad,check-metal-scripts-bad,check-gate-eco,check-gate-bad,ci-signoff-spares,check-spares-tiny \
-  ci-signoff-metal,check-capture-free,check-capture-free-bad,check-gate-metal,check-gate-metal-bad
+# five groups side by side: the testbench and mutants of each level, the release's testbench with its random
+# start, the flow with the checks of what it made, and the tests of CLOCK_CTRL, the lane enables and the FIFO's
+# reset with their bad cases; the patched copies are made first, since every group reads them. Every step runs,
+# and the last line counts them
+CI_GROUPS := ci-signoff-lane ci-signoff-top ci-signoff-eco,check-random-start,check-random-start-bad ci-lane,ci-early-lane,check-floorplan,ci-early-top,check-floorplan-bad,check-floorplan-gate-bad,check-gate-eco,check-gate-bad,ci-signoff-spares,check-spares-tiny \
+  check-capture-free,check-capture-free-bad,check-enable,check-enable-bad,check-fifo-reset,check-fifo-reset-bad
 comma := ,
 CI_STEPS := $(subst $(comma), ,$(CI_GROUPS))
 
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result
-	@$(MAKE) --no-print-directory eco-sources metal-sources > $(CI_OUT)/eco-sources.log 2>&1 || { cat $(CI_OUT)/eco-sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources > $(CI_OUT)/eco-sources.log 2>&1 || { cat $(CI_OUT)/eco-sources.log; exit 1; }
 	@start=$$(date +%s); \
 	for group in $(CI_GROUPS); do \
 	  ( for step in $$(echo $$group | tr , ' '); do \
@@ -34,13 +35,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff-lane:
+ci-signoff-lane: $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/bsf_lane
 
-ci-signoff-top:
+ci-signoff-top: $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/bsf_top
 
-# the top's ECO: its patched RTL and testbench, in copies
+# the release's top: the patched RTL and testbench, in copies
 ci-signoff-eco: $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_top_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/bsf_top_eco
 
@@ -51,10 +52,6 @@ ci-signoff-spares:
 	signoff validate signoff/bsf_top_spares.toml
 	signoff run signoff/bsf_lane_spares.toml --only lock --out $(CI_OUT)/bsf_lane_spares
 	signoff run signoff/bsf_top_spares.toml --only lock --out $(CI_OUT)/bsf_top_spares
-
-# release 1.3's top: its RTL and testbench with both patches, in copies
-ci-signoff-metal: $(METAL_DIR)/rtl/bsf_top.v
-	signoff run signoff/bsf_top_metal.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/bsf_top_metal
 
 ci-early-lane: $(BUILD)/bsf_lane/globalplace.def
 	signoff run signoff/bsf_lane.toml --early $< -j $(CI_JOBS) --out $(CI_OUT)/bsf_lane.early

@@ -49,8 +49,8 @@
   ],
   "bench": {
     "top": "bsf_tb",
-    "files": ["models/fakeram_256x64.v", "models/fakeregfile_128x64.v", "tb/bsf_phy_model.sv", "tb/bsf_tb.sv"],
-    "inc": ["tb"],
+    "files": ["models/fakeram_256x64.v", "models/fakeregfile_128x64.v", "build/bsf_top_eco/tb/bsf_phy_model.sv", "build/bsf_top_eco/tb/bsf_tb.sv"],
+    "inc": ["build/bsf_top_eco/tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=idle",
       "+test=resets",
-      "+test=calib",
+      "+test=capture",
       "+test=deadbeams",
       "+test=saturate",
       "+test=malformed",

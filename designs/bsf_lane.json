@@ -23,23 +23,23 @@
   "bench": {
     "top": "bsf_tb",
     "files": [
-      "rtl/bsf_clock_gate.v",
-      "rtl/bsf_clock_mux.v",
-      "rtl/bsf_sram_256x64.v",
-      "rtl/bsf_regfile_128x64.v",
-      "rtl/bsf_clock_reset.v",
-      "rtl/bsf_ingress.v",
-      "rtl/bsf_tile_buffer.v",
-      "rtl/bsf_cal_store.v",
-      "rtl/bsf_axi_slave.v",
-      "rtl/bsf_regs.v",
-      "rtl/bsf_top.v",
+      "build/bsf_top_eco/rtl/bsf_clock_gate.v",
+      "build/bsf_top_eco/rtl/bsf_clock_mux.v",
+      "build/bsf_top_eco/rtl/bsf_sram_256x64.v",
+      "build/bsf_top_eco/rtl/bsf_regfile_128x64.v",
+      "build/bsf_top_eco/rtl/bsf_clock_reset.v",
+      "build/bsf_top_eco/rtl/bsf_ingress.v",
+      "build/bsf_top_eco/rtl/bsf_tile_buffer.v",
+      "build/bsf_top_eco/rtl/bsf_cal_store.v",
+      "build/bsf_top_eco/rtl/bsf_axi_slave.v",
+      "build/bsf_top_eco/rtl/bsf_regs.v",
+      "build/bsf_top_eco/rtl/bsf_top.v",
       "models/fakeram_256x64.v",
       "models/fakeregfile_128x64.v",
-      "tb/bsf_phy_model.sv",
-      "tb/bsf_tb.sv"
+      "build/bsf_top_eco/tb/bsf_phy_model.sv",
+      "build/bsf_top_eco/tb/bsf_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": ["build/bsf_top_eco/tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
     "seconds": 40,
@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=idle",
       "+test=resets",
-      "+test=calib",
+      "+test=capture",
       "+test=deadbeams",
       "+test=saturate",
       "+test=malformed",

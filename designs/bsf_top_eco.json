@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=idle",
       "+test=resets",
-      "+test=calib",
+      "+test=capture",
       "+test=deadbeams",
       "+test=saturate",
       "+test=malformed",

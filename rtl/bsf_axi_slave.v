@@ -55,7 +55,7 @@ module bsf_axi_slave (
 
   // address decode
   wire [4:0] register = request_address[6:2];
-  wire       register_hit = request_address[15:7] == 9'd0 && (register <= 5'd5 || (register >= 5'd8 && register <= 5'd23));
+  wire       register_hit = request_address[15:7] == 9'd0 && (register <= 5'd6 || (register >= 5'd8 && register <= 5'd23));
   wire       cal_hit = request_address[15:14] == 2'b10;
   wire [2:0] lane = request_address[13:11];
 

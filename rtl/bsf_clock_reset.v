@@ -22,6 +22,7 @@ module bsf_clock_reset (
   output       rst_core_sync_n,
   output reg   rst_core_cfg_n,
   output       rst_cfg_sync_n,
+  output       cfg_started,
   output [7:0] rst_link_sync_n,
   output [7:0] lane_gate_enable
 );
@@ -102,7 +103,23 @@ module bsf_clock_reset (
   bsf_sync u_link_sync7 (.clk (clk_core_free), .d (rst_tx_n[7]), .q (rst_link_raw_n[7]));
 
   assign rst_core_sync_n = rst_core_raw_n | scan_mode;
-  assign rst_cfg_sync_n = rst_cfg_raw_n | scan_mode;
+  // The configuration side holds no known state while its clock is stopped,
+  // its reset synchronizer included. So it is held in reset for the first two
+  // edges of clk_cfg after the divider starts, the synchronizer's depth, and
+  // its requests count from the edge after that. cfg_start changes only where
+  // clk_cfg falls, as rst_core_cfg_n does.
+  reg [1:0] cfg_start;
+
+  always @(posedge clk_core_free) begin
+    if (!rst_clk_sync_n)
+      cfg_start <= 2'b00;
+    else if (cfg_phase)
+      cfg_start <= {cfg_start[0], 1'b1};
+  end
+
+  assign cfg_started = cfg_start[1];
+
+  assign rst_cfg_sync_n = (rst_cfg_raw_n & cfg_started) | scan_mode;
   assign rst_link_sync_n = rst_link_raw_n | {8{scan_mode}};
 
   // core signals read on clk_cfg change only where clk_cfg falls, because

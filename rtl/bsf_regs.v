@@ -19,6 +19,7 @@ module bsf_regs (
   output reg [7:0]  lane_cfg_enable,
   output reg [7:0]  lane_cfg_change,
   output reg [7:0]  lane_idle,
+  output reg        capture_free,
 
   input      [7:0]  lane_busy,
   input      [7:0]  tile_pending,
@@ -102,6 +103,14 @@ module bsf_regs (
   reg        tile_started_q;
   reg        tile_malformed_q;
 
+  // CLOCK_CTRL holds the ingress capture gate open
+  always @(posedge clk) begin
+    if (!rst_n)
+      capture_free <= 1'b0;
+    else if (register_write && register == 5'd6 && request_strobe[0])
+      capture_free <= request_data[0];
+  end
+
   // lane status is counted one cycle late, and only where the lane's gate
   // fired on the edge that produced it, so a held output is never counted twice.
   always @(posedge clk) begin
@@ -167,6 +176,7 @@ module bsf_regs (
       5'd3:    register_value = {15'd0, ingress_holds, tile_pending, lane_busy};
       5'd4:    register_value = tiles;
       5'd5:    register_value = malformed;
+      5'd6:    register_value = {31'd0, capture_free};
       default: register_value = 32'd0;
     endcase
     if (register[4:3] == 2'b01)

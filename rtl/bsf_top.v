@@ -98,6 +98,7 @@ module bsf_top (
   wire       rst_core_sync_n;
   wire       rst_core_cfg_n;
   wire       rst_cfg_sync_n;
+  wire       cfg_started;
   wire [7:0] rst_link_sync_n;
   wire [7:0] lane_gate_enable;
   wire [7:0] lane_activity;
@@ -129,6 +130,7 @@ module bsf_top (
     .rst_core_sync_n  (rst_core_sync_n),
     .rst_core_cfg_n   (rst_core_cfg_n),
     .rst_cfg_sync_n   (rst_cfg_sync_n),
+    .cfg_started      (cfg_started),
     .rst_link_sync_n  (rst_link_sync_n),
     .lane_gate_enable (lane_gate_enable)
   );
@@ -237,9 +239,13 @@ module bsf_top (
     .cal_write_strobe  (cal_write_strobe)
   );
 
+  // the slave's request as the register block takes it: none until the configuration side has started
+  wire request_started = request & cfg_started;
+
   assign calw_activity = cal_write_valid;
 
   // registers
+  wire          capture_free;
   wire [7:0]    lane_cfg_enable;
   wire [7:0]    lane_cfg_change;
   wire [7:0]    lane_busy;
@@ -255,7 +261,7 @@ module bsf_top (
     .clk               (clk_core_free),
     .rst_n             (rst_core_sync_n),
     .cfg_phase         (cfg_phase),
-    .request           (request),
+    .request           (request_started),
     .request_write     (request_write),
     .request_cal       (request_cal),
     .request_address   (request_address),
@@ -276,6 +282,7 @@ module bsf_top (
     .tile_started      (tile_started),
     .tile_malformed    (tile_malformed),
     .lane_gate_enable  (lane_gate_enable),
+    .capture_free      (capture_free),
     .stat_carry_drop   (stat_carry_drop),
     .stat_link_drop    (stat_link_drop),
     .readback_request  (readback_request),

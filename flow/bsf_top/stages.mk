@@ -90,5 +90,5 @@ doc/images/bsf_top.png: $(BUILD)/bsf_top/final.def flow/bsf_top/image.tcl
 	@$(call draw_layout,bsf_top,$<,$@)
 
 # the whole sign-off of the routed top, once the lane has its own
-top-signoff: $(BUILD)/bsf_top/final.gds $(BUILD)/bsf_top/synth.v
+top-signoff: $(BUILD)/bsf_top/final.gds $(BUILD)/bsf_top/synth.v $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_top.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_top_full

@@ -2,7 +2,7 @@
 # synthesized, and its changed cones brought into the released routed database
 ECO_DIR := $(BUILD)/bsf_top_eco
 ECO_RTL_PATCH := eco/bsf_top_rtl.patch
-ECO_TB_PATCH := eco/bsf_top_tb.patch
+ECO_TB_PATCH := eco/bsf_top_tb.patch eco/bsf_top_tb_capture.patch eco/bsf_top_tb_enable.patch
 
 bsf_top_eco_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(bsf_top_RTL))
 bsf_top_eco_SDC := constraints/bsf_top_eco_func.sdc
@@ -20,7 +20,7 @@ $(ECO_DIR)/rtl/bsf_top.v: $(ECO_DIR)/sources.stamp
 	@echo "patched copies of the RTL and the testbench"
 	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR) && cp -r rtl tb $(ECO_DIR)/
 	@patch -s -p1 -d $(ECO_DIR) < $(ECO_RTL_PATCH)
-	@if [ -f $(ECO_TB_PATCH) ]; then patch -s -p1 -d $(ECO_DIR) < $(ECO_TB_PATCH); fi
+	@for tb_patch in $(ECO_TB_PATCH); do patch -s -p1 -d $(ECO_DIR) < $$tb_patch || exit 1; done
 	@touch $@
 
 $(filter-out $(ECO_DIR)/rtl/bsf_top.v,$(bsf_top_eco_RTL)): $(ECO_DIR)/rtl/bsf_top.v ;
@@ -41,8 +41,7 @@ $(ECO_DIR)/cones.stamp: FORCE | $(ECO_DIR)/synth.v $(BUILD)/bsf_top/final.odb
 
 $(ECO_DIR)/eco_cones.odb: $(ECO_DIR)/cones.stamp
 	@echo "cones of the patched RTL in the released top"
-	@python3 scripts/eco/cones.py --release $(BUILD)/bsf_top/synth.v --patched $(ECO_DIR)/synth.v --out $(ECO_DIR)/cones.tcl \
-	  --later 'u_clock_reset.cfg_start[0]$$_DFFE_PP_' --later 'u_clock_reset.cfg_start[1]$$_DFFE_PP_'
+	@python3 scripts/eco/cones.py --release $(BUILD)/bsf_top/synth.v --patched $(ECO_DIR)/synth.v --out $(ECO_DIR)/cones.tcl
 	@$(call run_layout,bsf_top_eco,flow/bsf_top_eco/cones.tcl,$(BUILD)/bsf_top/final.odb,$@,$(bsf_top_eco_SDC),$(ECO_DIR)/eco_cones.log)
 	@grep -h '^eco:' $(ECO_DIR)/eco_cones.log
 	@cat $(ECO_DIR)/reports/eco_cones_figures.txt

@@ -8,7 +8,7 @@ RANDOM_START_ARGS = +test=randstart +random_start +cases=$(SIM_CASES) +period_ns
 define random_start_copy
 rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
 $(if $(2),patch -s -p1 -d $(1) < $(ECO_RTL_PATCH) && ) \
-patch -s -p1 -d $(1) < $(ECO_TB_PATCH) && patch -s -p1 -d $(1) < $(RANDOM_START_PATCH)
+for tb_patch in $(firstword $(ECO_TB_PATCH)) $(RANDOM_START_PATCH); do patch -s -p1 -d $(1) < $$tb_patch || exit 1; done
 endef
 
 # every seed in the background; $(1) folder
@@ -16,7 +16,7 @@ define random_start_launch
 for seed in $(RANDOM_START_SEEDS); do \
   rm -f $(1)/seed_$$seed.log; \
   { $(call run_random_start_sim,$$seed,-I$(1)/tb $(SIM_CELLS) $(patsubst rtl/%,$(1)/rtl/%,$(SIM_RTL)) \
-    $(patsubst tb/%,$(1)/tb/%,$(SIM_BENCH)),$(1)/seed_$$seed.log,$(RANDOM_START_ARGS)); } & \
+    $(CHECKS_SRAM_MODELS) $(1)/tb/bsf_phy_model.sv $(1)/tb/bsf_tb.sv,$(1)/seed_$$seed.log,$(RANDOM_START_ARGS)); } & \
 done
 endef
 
@@ -44,23 +44,23 @@ endef
 
 .PHONY: check-random-start check-random-start-bad
 
-# release 1.1: every seed must pass, and no two seeds may draw the same start
+# every seed must pass, and no two seeds may draw the same start
 check-random-start:
 	@start=$$(date +%s); \
 	$(call random_start_copy,$(RANDOM_START_DIR)/good,rtl) || { echo "the patches did not apply"; exit 1; }; \
 	$(call random_start_launch,$(RANDOM_START_DIR)/good); \
 	wait; \
-	$(call random_start_judge,$(RANDOM_START_DIR)/good,release 1.1); \
+	$(call random_start_judge,$(RANDOM_START_DIR)/good,release 1.4); \
 	starts=$$(cat $(addprefix $(RANDOM_START_DIR)/good/seed_,$(addsuffix .log,$(RANDOM_START_SEEDS))) | \
 	  sed -n 's/^start: rdata //p' | sort -u | wc -l); \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "random start, release 1.1: $$failed of $(words $(RANDOM_START_SEEDS)) seeds failed, $$starts different starts drawn, $$seconds s"; \
+	echo "random start, release 1.4: $$failed of $(words $(RANDOM_START_SEEDS)) seeds failed, $$starts different starts drawn, $$seconds s"; \
 	test $$failed -eq 0 && test $$starts -eq $(words $(RANDOM_START_SEEDS))
 
-# The cfg_started mutant and release 1.0's RTL must each fail on at least one seed. Release 1.0 has no
-# configuration reset at the clock start, which the divider restart phase checks on every seed. The mutant that
-# passes the slave's request before cfg_started is run and reported but not judged, because only a drawn request
-# that writes CTRL or FORMAT shows it, which seeds 1 to 8 do not draw.
+# The cfg_started mutant must fail on at least one seed: without the configuration reset at the clock start,
+# the divider restart phase fails on every seed. The mutant that passes the slave's request before cfg_started is
+# run and reported but not judged, because only a drawn request that writes CTRL or FORMAT shows it, which seeds
+# 1 to 8 do not draw.
 RANDOM_START_REQUEST_PATCH := $(CHECKS_BAD_CASES)/request_gate_open.patch
 
 check-random-start-bad:
@@ -70,19 +70,14 @@ check-random-start-bad:
 	grep -q "assign cfg_started = 1'b1;" $(RANDOM_START_DIR)/mutant/rtl/bsf_clock_reset.v || { echo "the mutant was not planted"; exit 1; }; \
 	$(call random_start_copy,$(RANDOM_START_DIR)/request,rtl) || { echo "the patches did not apply"; exit 1; }; \
 	patch -s -p1 -d $(RANDOM_START_DIR)/request < $(RANDOM_START_REQUEST_PATCH) || { echo "the request mutant was not planted"; exit 1; }; \
-	$(call random_start_copy,$(RANDOM_START_DIR)/release,) || { echo "the patches did not apply"; exit 1; }; \
 	$(call random_start_launch,$(RANDOM_START_DIR)/mutant); \
 	$(call random_start_launch,$(RANDOM_START_DIR)/request); \
-	$(call random_start_launch,$(RANDOM_START_DIR)/release); \
 	wait; \
 	$(call random_start_judge,$(RANDOM_START_DIR)/mutant,cfg_started mutant); \
 	mutant_failed=$$failed; \
 	$(call random_start_judge,$(RANDOM_START_DIR)/request,request mutant); \
 	request_failed=$$failed; \
-	$(call random_start_judge,$(RANDOM_START_DIR)/release,release 1.0); \
-	release_failed=$$failed; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "random start, cfg_started mutant: $$mutant_failed of $(words $(RANDOM_START_SEEDS)) seeds failed"; \
-	echo "random start, request mutant: $$request_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, not judged"; \
-	echo "random start, release 1.0: $$release_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, all three in $$seconds s"; \
-	test $$mutant_failed -gt 0 && test $$release_failed -gt 0
+	echo "random start, request mutant: $$request_failed of $(words $(RANDOM_START_SEEDS)) seeds failed, not judged, both in $$seconds s"; \
+	test $$mutant_failed -gt 0

@@ -153,77 +153,82 @@ set pins_before [net_pins]
 set places_before [cell_places]
 global_route -start_incremental
 
-# cfg_start, behind the divider reset's synchronizer in its chain
-set divider_sync [find_inst {u_clock_reset.u_clk_sync.stage2$_DFF_P_}]
-set divider [find_inst {u_clock_reset.cfg_divider$_DFF_P_}]
-set sync_out [[$divider_sync findITerm QN] getNet]
-set point [$divider_sync getLocation]
-set start_regs {}
-set start_outs {}
-foreach name $start_names {
-  set register [new_inst $flop_master $name $point]
-  set out [new_net eco_cfg_start_[llength $start_regs]_n]
-  attach [$register findITerm QN] $out
-  attach [$register findITerm CLK] [[$divider_sync findITerm CLK] getNet]
-  attach [$register findITerm SE] [[$divider_sync findITerm SE] getNet]
-  lappend start_regs $register
-  lappend start_outs $out
-}
-lassign $start_regs first second
-lassign $start_outs first_out started_out
-set stitched 0
-foreach load [net_loads $sync_out] {
-  if {[chain_only $load]} {
-    shift_to $load $started_out
-    incr stitched
+# the release holds cfg_start and its gates where its own RTL has them
+set start_in_release [expr {[$db_block findInst [lindex $start_names 0]] ne "NULL"}]
+
+if {!$start_in_release} {
+  # cfg_start, behind the divider reset's synchronizer in its chain
+  set divider_sync [find_inst {u_clock_reset.u_clk_sync.stage2$_DFF_P_}]
+  set divider [find_inst {u_clock_reset.cfg_divider$_DFF_P_}]
+  set sync_out [[$divider_sync findITerm QN] getNet]
+  set point [$divider_sync getLocation]
+  set start_regs {}
+  set start_outs {}
+  foreach name $start_names {
+    set register [new_inst $flop_master $name $point]
+    set out [new_net eco_cfg_start_[llength $start_regs]_n]
+    attach [$register findITerm QN] $out
+    attach [$register findITerm CLK] [[$divider_sync findITerm CLK] getNet]
+    attach [$register findITerm SE] [[$divider_sync findITerm SE] getNet]
+    lappend start_regs $register
+    lappend start_outs $out
   }
-}
-if {$stitched != 1} {
-  error "eco: the divider reset's synchronizer feeds $stitched chain loads, not one"
-}
-attach [$first findITerm SI] $sync_out
-attach [$second findITerm SI] $first_out
-
-# cfg_phase as the released registers read it: the divider's inverted output
-# through the delay buffers that the release placed for hold
-set phase_net [$db_block findNet {u_clock_reset.cfg_phase_delayed}]
-if {$phase_net eq "NULL"} {
-  error "eco: the delayed cfg_phase is not in the layout"
-}
-set net $phase_net
-while {[set driver [net_driver $net]] ne $divider} {
-  if {![is_buffer $driver]} {
-    error "eco: cfg_phase_delayed comes from [$driver getName], not through buffers from the divider"
+  lassign $start_regs first second
+  lassign $start_outs first_out started_out
+  set stitched 0
+  foreach load [net_loads $sync_out] {
+    if {[chain_only $load]} {
+      shift_to $load $started_out
+      incr stitched
+    }
   }
-  set net [[$driver findITerm A] getNet]
-}
-if {[[[$divider findITerm QN] getNet] getName] ne [$net getName]} {
-  error "eco: cfg_phase_delayed is not the divider's inverted output"
-}
-
-proc new_cell {master name point pins} {
-  set inst [new_inst $master $name $point]
-  set out [new_net ${name}_net]
-  dict for {pin net} $pins {
-    attach [$inst findITerm $pin] $net
+  if {$stitched != 1} {
+    error "eco: the divider reset's synchronizer feeds $stitched chain loads, not one"
   }
-  attach [$inst findITerm Y] $out
-  return $out
+  attach [$first findITerm SI] $sync_out
+  attach [$second findITerm SI] $first_out
+
+  # cfg_phase as the released registers read it: the divider's inverted output
+  # through the delay buffers that the release placed for hold
+  set phase_net [$db_block findNet {u_clock_reset.cfg_phase_delayed}]
+  if {$phase_net eq "NULL"} {
+    error "eco: the delayed cfg_phase is not in the layout"
+  }
+  set net $phase_net
+  while {[set driver [net_driver $net]] ne $divider} {
+    if {![is_buffer $driver]} {
+      error "eco: cfg_phase_delayed comes from [$driver getName], not through buffers from the divider"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[[[$divider findITerm QN] getNet] getName] ne [$net getName]} {
+    error "eco: cfg_phase_delayed is not the divider's inverted output"
+  }
+
+  proc new_cell {master name point pins} {
+    set inst [new_inst $master $name $point]
+    set out [new_net ${name}_net]
+    dict for {pin net} $pins {
+      attach [$inst findITerm $pin] $net
+    }
+    attach [$inst findITerm Y] $out
+    return $out
+  }
+
+  # with the divider reset released (or scan_mode): the first takes a one where
+  # clk_cfg falls and keeps it, the second takes the first where clk_cfg falls
+  set released [new_cell INVx1_ASAP7_75t_R eco_cfg_start_released $point [list A $sync_out]]
+  set scan_mode_net [nearest_net [tree_nets scan_mode] $point]
+  set phase [new_cell INVx1_ASAP7_75t_R eco_cfg_start_phase $point [list A $phase_net]]
+  set keep [new_cell NAND2x1_ASAP7_75t_R eco_cfg_start_0_keep $point [list A $phase_net B $first_out]]
+  attach [$first findITerm D] [new_cell OA21x2_ASAP7_75t_R eco_cfg_start_0_next $point \
+    [list A1 $scan_mode_net A2 $released B $keep]]
+  set shift [new_cell AOI22x1_ASAP7_75t_R eco_cfg_start_1_shift $point \
+    [list A1 $phase A2 $first_out B1 $phase_net B2 $started_out]]
+  attach [$second findITerm D] [new_cell OA21x2_ASAP7_75t_R eco_cfg_start_1_next $point \
+    [list A1 $scan_mode_net A2 $released B $shift]]
+
 }
-
-# with the divider reset released (or scan_mode): the first takes a one where
-# clk_cfg falls and keeps it, the second takes the first where clk_cfg falls
-set released [new_cell INVx1_ASAP7_75t_R eco_cfg_start_released $point [list A $sync_out]]
-set scan_mode_net [nearest_net [tree_nets scan_mode] $point]
-set phase [new_cell INVx1_ASAP7_75t_R eco_cfg_start_phase $point [list A $phase_net]]
-set keep [new_cell NAND2x1_ASAP7_75t_R eco_cfg_start_0_keep $point [list A $phase_net B $first_out]]
-attach [$first findITerm D] [new_cell OA21x2_ASAP7_75t_R eco_cfg_start_0_next $point \
-  [list A1 $scan_mode_net A2 $released B $keep]]
-set shift [new_cell AOI22x1_ASAP7_75t_R eco_cfg_start_1_shift $point \
-  [list A1 $phase A2 $first_out B1 $phase_net B2 $started_out]]
-attach [$second findITerm D] [new_cell OA21x2_ASAP7_75t_R eco_cfg_start_1_next $point \
-  [list A1 $scan_mode_net A2 $released B $shift]]
-
 # The held registers: the chain and the register's own hold keep its output,
 # every other load takes it with cfg_started. Loads are followed through
 # buffers and inverters, and a branch that holds no own-hold load is moved as a
@@ -300,39 +305,43 @@ proc gate_loads {net parity cone gated moved} {
   }
 }
 
-set index 0
-foreach name $held_registers {
-  set register [find_inst $name]
-  set out [[$register findITerm QN] getNet]
-  set cone [input_cone $register]
-  set point [$register getLocation]
-  # the inverted output gated by an OR, the true output by a NOR of the inverted ones
-  set gated {}
-  foreach parity {0 1} master $hold_gate_masters {
-    set gate [new_inst $master eco_held_${index}_$parity $point]
-    set net [new_net eco_held_${index}_${parity}_net]
-    attach [$gate findITerm A] $out
-    attach [$gate findITerm B] $started_out
-    attach [$gate findITerm Y] $net
-    lappend gated $net
-  }
-  set count 0
-  gate_loads $out 0 $cone $gated count
-  foreach parity {0 1} {
-    set net [lindex $gated $parity]
-    if {![llength [net_loads $net]]} {
-      set gate [net_driver $net]
-      odb::dbInst_destroy $gate
-      odb::dbNet_destroy $net
+if {!$start_in_release} {
+  set index 0
+  foreach name $held_registers {
+    set register [find_inst $name]
+    set out [[$register findITerm QN] getNet]
+    set cone [input_cone $register]
+    set point [$register getLocation]
+    # the inverted output gated by an OR, the true output by a NOR of the inverted ones
+    set gated {}
+    foreach parity {0 1} master $hold_gate_masters {
+      set gate [new_inst $master eco_held_${index}_$parity $point]
+      set net [new_net eco_held_${index}_${parity}_net]
+      attach [$gate findITerm A] $out
+      attach [$gate findITerm B] $started_out
+      attach [$gate findITerm Y] $net
+      lappend gated $net
     }
+    set count 0
+    gate_loads $out 0 $cone $gated count
+    foreach parity {0 1} {
+      set net [lindex $gated $parity]
+      if {![llength [net_loads $net]]} {
+        set gate [net_driver $net]
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $net
+      }
+    }
+    puts "eco: $name: $count loads take it with cfg_started"
+    if {!$count} {
+      error "eco: $name has no load outside its hold and the chain"
+    }
+    incr index
   }
-  puts "eco: $name: $count loads take it with cfg_started"
-  if {!$count} {
-    error "eco: $name has no load outside its hold and the chain"
-  }
-  incr index
+  puts "eco: cfg_start added, [llength $held_registers] registers held until cfg_started is set"
+} else {
+  puts "eco: cfg_start and its gates are in the release"
 }
-puts "eco: cfg_start added, [llength $held_registers] registers held until cfg_started is set"
 
 # The chain outputs. Each gate stands at its port's buffer and takes its
 # input. The gates' scan_en inputs are split in halves across their longer
@@ -411,38 +420,42 @@ proc chain_step {iterm} {
   }
   return 0
 }
-set net $started_out
-set bit {}
-for {set hops 0} {$hops < 5000} {incr hops} {
-  foreach bterm [$net getBTerms] {
-    regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit
-  }
-  if {$bit ne {}} {
-    break
-  }
-  set next {}
-  foreach load [net_loads $net] {
-    if {[chain_step $load]} {
-      set next [output_net [$load getInst]]
+if {!$start_in_release} {
+  set net $started_out
+  set bit {}
+  for {set hops 0} {$hops < 5000} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit
+    }
+    if {$bit ne {}} {
       break
     }
+    set next {}
+    foreach load [net_loads $net] {
+      if {[chain_step $load]} {
+        set next [output_net [$load getInst]]
+        break
+      }
+    }
+    if {$next eq {}} {
+      error "eco: the chain behind cfg_started stops at net [$net getName]"
+    }
+    set net $next
   }
-  if {$next eq {}} {
-    error "eco: the chain behind cfg_started stops at net [$net getName]"
+  if {$bit eq {}} {
+    error "eco: the chain behind cfg_started does not reach a chain output"
   }
-  set net $next
+  set chain [expr {$bit - 64}]
+  if {$chain < 0 || $chain > 7} {
+    error "eco: cfg_started went into chain output $bit, not one of the top's own"
+  }
+  set file [open $report_dir/eco_chain.txt w]
+  puts $file "$chain [llength $start_regs]"
+  close $file
+  puts "eco: cfg_start stitched into the top's chain $chain (scan_out\[$bit\])"
+} else {
+  close [open $report_dir/eco_chain.txt w]
 }
-if {$bit eq {}} {
-  error "eco: the chain behind cfg_started does not reach a chain output"
-}
-set chain [expr {$bit - 64}]
-if {$chain < 0 || $chain > 7} {
-  error "eco: cfg_started went into chain output $bit, not one of the top's own"
-}
-set file [open $report_dir/eco_chain.txt w]
-puts $file "$chain [llength $start_regs]"
-close $file
-puts "eco: cfg_start stitched into the top's chain $chain (scan_out\[$bit\])"
 
 # new cells placed with the released ones locked
 foreach inst [$db_block getInsts] {

@@ -104,9 +104,9 @@ spares-lane: $(SPARES_LANE)/final.gds $(SPARES_LANE)/views/bsf_lane.lef $(foreac
 spares-top: $(SPARES_TOP)/final.gds
 spares: spares-lane spares-top
 
-# sign-off of release 1.2
+# sign-off of release 1.4, whose layouts are those with the spares
 .PHONY: spares-lane-signoff spares-top-signoff
-spares-lane-signoff: spares-lane $(BUILD)/bsf_lane/synth.v
+spares-lane-signoff: spares-lane $(BUILD)/bsf_lane/synth.v $(ECO_DIR)/rtl/bsf_top.v
 	signoff run signoff/bsf_lane_spares.toml --record -j $(FLOW_THREADS) --out $(BUILD)/signoff/bsf_lane_spares_full
 
 spares-top-signoff: spares-top $(ECO_DIR)/synth.v

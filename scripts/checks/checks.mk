@@ -6,6 +6,8 @@ CHECKS_TOP := $(BUILD)/bsf_top
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/final.v
 # functional constraints of the release checked, named by its settings
 CHECKS_TOP_SDC := $(bsf_top_SDC)
+# the testbench as the sign-off runs it, patched in the release's copies
+CHECKS_TB = $(patsubst %/,%,$(dir $(lastword $(SIM_BENCH))))
 CHECKS_SRAM_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
 CHECKS_LANES := 0 1 2 3 4 5 6 7
 CHECKS_LANE_PORTS := 0,8,16,24,32,40,48,56
@@ -313,9 +315,9 @@ rm -rf $(CHECKS_DIR)/latency/$(1) && mkdir -p $(CHECKS_DIR)/latency/$(1) && \
 for stage in lane top; do \
   mkdir -p $(CHECKS_DIR)/latency/$(1)/$$stage && cp -r $(2) $(CHECKS_DIR)/latency/$(1)/$$stage/rtl && \
   patch -s -p1 -d $(CHECKS_DIR)/latency/$(1)/$$stage < $(CHECKS_BAD_CASES)/$${stage}_extra_stage.patch || exit 1; \
-  { $(call run_check_sim,bsf_tb,-Itb $(SIM_CELLS) $(patsubst rtl/%,$(CHECKS_DIR)/latency/$(1)/$$stage/rtl/%,$(SIM_RTL)) $(SIM_BENCH),$(CHECKS_DIR)/latency/$(1)/$$stage.log,$(CHECKS_WORKLOAD)); }; \
+  { $(call run_check_sim,bsf_tb,-I$(CHECKS_TB) $(SIM_CELLS) $(patsubst rtl/%,$(CHECKS_DIR)/latency/$(1)/$$stage/rtl/%,$(SIM_RTL)) $(SIM_BENCH),$(CHECKS_DIR)/latency/$(1)/$$stage.log,$(CHECKS_WORKLOAD)); }; \
 done && \
-{ $(call run_check_sim,bsf_tb,-Itb $(SIM_CELLS) $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) $(SIM_BENCH),$(CHECKS_DIR)/latency/$(1)/rtl.log,$(CHECKS_WORKLOAD)); } && \
+{ $(call run_check_sim,bsf_tb,-I$(CHECKS_TB) $(SIM_CELLS) $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) $(SIM_BENCH),$(CHECKS_DIR)/latency/$(1)/rtl.log,$(CHECKS_WORKLOAD)); } && \
 python3 scripts/checks/latency_bound.py --rtl $(2) --good $(CHECKS_DIR)/latency/$(1)/rtl.log \
   --bad lane_latency=$(CHECKS_DIR)/latency/$(1)/lane.log:$(CHECKS_DIR)/latency/$(1)/lane/rtl \
   --bad macro_to_column=$(CHECKS_DIR)/latency/$(1)/top.log:$(CHECKS_DIR)/latency/$(1)/top/rtl \
@@ -351,10 +353,10 @@ CHECKS_TOP_RTL := $(filter-out $(CHECKS_LANE_RTL),$(SIM_RTL))
 # window and is cut to the window that the netlist run itself prints.
 define power_run
 mkdir -p $(1) && \
-{ $(call run_check_sim,bsf_tb,-Itb $(SIM_CELLS) $(3) $(SIM_BENCH),$(1)/rtl_$(2).log,+test=$(2) +cases=$(SIM_CASES) +period_ns=$(SIM_PERIOD)); } && \
+{ $(call run_check_sim,bsf_tb,-I$(CHECKS_TB) $(SIM_CELLS) $(3) $(SIM_BENCH),$(1)/rtl_$(2).log,+test=$(2) +cases=$(SIM_CASES) +period_ns=$(SIM_PERIOD)); } && \
 python3 scripts/checks/power_ratio.py window --log $(1)/rtl_$(2).log --run $(2) --margin 500 > $(1)/$(2).dump && \
 set -- $$(cat $(1)/$(2).dump) && \
-{ $(call run_check_sim,bsf_tb power_dump,$(5) -Itb $(CHECKS_CELLS) $(4) $(SIM_BENCH) scripts/checks/power_dump.sv,$(1)/$(2).log,+test=$(2) +cases=$(SIM_CASES) +period_ns=$(SIM_PERIOD) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(1)/$(2).vcd); } && \
+{ $(call run_check_sim,bsf_tb power_dump,$(5) -I$(CHECKS_TB) $(CHECKS_CELLS) $(4) $(SIM_BENCH) scripts/checks/power_dump.sv,$(1)/$(2).log,+test=$(2) +cases=$(SIM_CASES) +period_ns=$(SIM_PERIOD) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(1)/$(2).vcd); } && \
 python3 scripts/checks/power_ratio.py window --log $(1)/$(2).log --run $(2) > $(1)/$(2).window && \
 set -- $$(cat $(1)/$(2).window) && \
 python3 scripts/checks/vcd_window.py --vcd $(1)/$(2).vcd --from-ns $$1 --to-ns $$2 --out $(1)/$(2)_window.vcd && \
