@@ -76,7 +76,7 @@ A beat is transferred on a rising edge of ``clk_core`` at which ``in_valid`` and
 
 A tile is up to 256 beats for the same position and pass. Its first beat is the first one after reset or after the beat that ended the previous tile. ``in_pass`` and ``in_sos`` are read on the first beat only. ``in_sos`` is set on the first tile of a stripe, which must have pass 0.
 
-The enable of each lane is sampled on the first beat of a tile and holds for the whole tile. A disabled lane's slice of each beat is discarded, and that lane never holds ``in_ready`` low. With all lanes disabled the stream is accepted and discarded. ``in_ready`` is low while the core reset is applied.
+A tile starts at the transfer of its first beat. The lane enables in ``CTRL`` at that edge decide which lanes take it, and from then it is pending for those lanes. The enables hold for the whole tile. A disabled lane's slice of each beat is discarded, and that lane never holds ``in_ready`` low. With all lanes disabled the stream is accepted and discarded. ``in_ready`` is low while the core reset is applied. Beats can still be transferred at the first three ``clk_core`` edges after ``rst_core_n`` falls, and they belong to the cut tile.
 
 ==========================================  ==========================================================================
 input                                       outcome
@@ -93,14 +93,14 @@ no ``in_last`` on beat 256                  the tile ends at beat 256. The beats
                                             stored residual and the carry-over queue
 ==========================================  ==========================================================================
 
-Beats are counted from 1, so ``in_last`` on beat k means that k columns were received. The beats discarded after a long tile start no tile, and their ``in_pass`` and ``in_sos`` are ignored. The padded columns of a short tile pass through the dose path and the dead-beam logic like any other pixel. ``TILES`` counts every tile started, including tiles that no lane takes.
+Beats are counted from 1, so ``in_last`` on beat k means that k columns were received. The beats discarded after a long tile start no tile, and their ``in_pass`` and ``in_sos`` are ignored. The padded columns of a short tile pass through the dose path and the dead-beam logic like any other pixel. ``TILES`` counts every tile started, including tiles that no lane takes, and counts a tile once its first beat has left the ingress.
 
 Transmit links
 --------------
 
-Each lane sends 64-bit words on its own ``clk_tx<i>``. ``tx<i>_valid`` is high for one cycle for each word, with the word on ``tx<i>_data``. While ``tx<i>_valid`` is low, ``tx<i>_data`` holds the last word sent, or zero after a link reset. The link carries no framing, so the receiver relies on the word order of :ref:`word-order`.
+Each lane sends 64-bit words on its own ``clk_tx<i>``. ``tx<i>_valid`` is high for one cycle for each word, with the word on ``tx<i>_data``. While ``tx<i>_valid`` is low, ``tx<i>_data`` holds the last word sent, or zero after a link reset. Words can still be sent at the first two ``clk_tx<i>`` edges after ``rst_tx<i>_n`` falls. From the third, ``tx<i>_valid`` is low and ``tx<i>_data`` is zero until the next word. The link carries no framing, so the receiver relies on the word order of :ref:`word-order`.
 
-The sender keeps a credit count, zero after a link reset. A word is sent only while the count is above zero, and each word takes one credit. A one-cycle pulse on ``tx<i>_credit`` returns one credit. The PHY may hold at most 63 credits outstanding. The credit input passes through three flip-flops without reset before it is counted, so a credit returned in the first cycle after the link reset ends is still counted.
+The sender keeps a credit count, zero after a link reset. A word is sent only while the count is above zero, and each word takes one credit. Each ``clk_tx<i>`` cycle in which ``tx<i>_credit`` is high returns one credit. The PHY may hold at most 63 credits outstanding. The credit input passes through three flip-flops without reset before it is counted, so a credit returned in the first cycle after the link reset ends is still counted.
 
 The PHY must keep ``tx<i>_credit`` low while ``rst_tx<i>_n`` is low, and return one credit for each entry of its receive buffer after releasing it.
 
@@ -114,7 +114,7 @@ For every tile a lane sends 128 words, four for each block of 8 columns, blocks 
 Configuration port
 ------------------
 
-The configuration port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data. Addresses are word aligned (bits 1 and 0 are ignored). The slave serves one access at a time. Once it has taken an address, no other address is taken until the response has been accepted. When a complete write (address and data) and a read are both waiting, the write is served first. A write is completed (``axi_bvalid`` raised) only after its effect is visible to a later read.
+The configuration port is an AXI4-Lite slave with 16-bit byte addresses and 32-bit data. Addresses are word aligned (bits 1 and 0 are ignored). The slave serves one access at a time. Once it has taken an address, no other address is taken until the response has been accepted. When a complete write (address and data) and a read are both waiting, the write is served first. A read is served before a write whose address or data has not arrived. A write is completed (``axi_bvalid`` raised) only after its effect is visible to a later read.
 
 =============  ================  ==========================================================
 response       ``*resp``         when
@@ -127,7 +127,7 @@ DECERR         3                 no register or table at the address
 Register map
 ~~~~~~~~~~~~
 
-Registers live in the ``clk_core`` domain. Every register access completes with SLVERR while the core reset is applied. Writes to read-only registers are ignored and complete with OKAY.
+Registers live in the ``clk_core`` domain. Every register access completes with SLVERR while the core reset is applied. An address with no register or table answers DECERR, also while the core reset is applied. Writes to read-only registers are ignored and complete with OKAY. Bits outside the listed fields read as 0 and are not stored.
 
 ============  =====================  =====  ======  ==============================================================
 address       name                   type   reset   fields
@@ -147,7 +147,7 @@ address       name                   type   reset   fields
 
 A register access takes effect in a core cycle between the transfer of its address and the raising of its response (``axi_bvalid`` or ``axi_rvalid``). No read has a side effect. A write applied again in later cycles of that span leaves the register or counter as one write in the last of them would, so a repeated access has no visible effect and no register of the map can show it.
 
-``CLOCK_CTRL`` is added in release 1.3 and is reset to 0 by the core reset. While ``CAPTURE_FREE`` is 1 the ingress's capture gate passes every edge of ``clk_core``, so the ingress's beat and skid registers are clocked as they were in release 1.0 and draw their idle power again (:doc:`integration`, Idle power). Nothing else changes, and the data path behaves the same with the bit set or clear. Its other 31 bits read as 0 and are not stored. In releases 1.0 to 1.2 the address ``0x0018`` answers DECERR. ``0x001C`` answers DECERR in every release.
+``CLOCK_CTRL`` is added in release 1.3 and is reset to 0 by the core reset. While ``CAPTURE_FREE`` is 1 the ingress's capture gate passes every edge of ``clk_core``, so the ingress's beat and skid registers are clocked as they were in release 1.0 and draw their idle power again (:doc:`integration`, Idle power). Nothing else changes, and the data path behaves the same with the bit set or clear. In releases 1.0 to 1.2 the address ``0x0018`` answers DECERR. ``0x001C`` answers DECERR in every release.
 
 A lane is idle when its ``STATUS`` busy and pending bits are both low. Tile pending means that a tile for the lane is being received, is held in its tile buffer, or is being read out.
 
@@ -216,19 +216,21 @@ reset alone           effect
 ``rst_core_n``        clears the ingress, tile buffer state, calibration read side, registers (every lane is
                       disabled), every lane's core logic and every transmit FIFO on both sides. ``in_ready`` is
                       low. Register accesses and calibration reads complete with SLVERR (from at most two core
-                      cycles after the synchronized reset asserts), and calibration writes still complete. The links
-                      stop at a word boundary, after at most three words that were already in the FIFO, and
-                      keep their credit counts. The tile in progress is cut on every link, so the system must
-                      restart the stripe.
+                      cycles after the synchronized reset asserts), and calibration writes still complete. The
+                      links stop at a word boundary, at most three words after the synchronized reset asserts
+                      (two ``clk_core`` edges after ``rst_core_n`` falls), and keep their credit counts. The
+                      tile in progress is cut on every link, so the system must restart the stripe.
 ``rst_cfg_n``         clears the AXI slave and the calibration write side. The data path and the registers keep
                       running. AXI ports accept nothing during the reset.
-``rst_tx<i>_n``       the sender sends nothing and its credit count returns to zero. Lane i's FIFO is held empty
-                      on both sides, and every word that reaches it is discarded and counted in ``LINK_DROP<i>``
-                      (words already in the FIFO when the reset asserts are lost without being counted). After
-                      release the lane goes on discarding until the first word of the next stripe, so that the
-                      receiver restarts at a block that both ends know. The lane keeps ``lane_ready`` high
-                      meanwhile, and the other lanes run on at full rate. A core reset ends the discarding,
-                      because the stripe is restarted anyway.
+``rst_tx<i>_n``       the sender sends nothing and its credit count returns to zero. Lane i's FIFO is held
+                      empty on both sides until both sides have left the reset, up to ten ``clk_core`` cycles
+                      after the release reaches the lane's core side, and every word that reaches it meanwhile
+                      is discarded and counted in ``LINK_DROP<i>`` (the words in the FIFO when the synchronized
+                      reset reaches it, 32 at most, are lost without being counted). After release the lane
+                      goes on discarding until the first word of the next stripe, so that the receiver restarts
+                      at a block that both ends know. The lane keeps ``lane_ready`` high meanwhile, and the
+                      other lanes run on at full rate. A core reset ends the discarding, because the stripe is
+                      restarted anyway.
 ====================  =========================================================================================
 
 After any reset ends, every port accepts a transfer in the first cycle in which its ready output is high.

@@ -125,7 +125,7 @@ port                   dir    width  clock       function
 ``scan_out``           out    8      clk_scan
 =====================  =====  =====  ==========  ============================================================
 
-The top holds ``cfg_enable`` high while the lane is enabled in ``CTRL`` or a tile for it is still pending in its tile buffer, so that a lane always finishes the tiles it has started. While ``cfg_enable`` is low the lane ignores ``col_valid`` and clears its stored residuals and its carry-over queue. A lane that is disabled for a whole tile therefore starts the next tile it takes from cleared residuals and an empty queue.
+The top holds ``cfg_enable`` high while the lane is enabled in ``CTRL`` or a tile for it is pending, so that a lane always finishes the tiles it has started. While ``cfg_enable`` is low the lane ignores ``col_valid`` and clears its stored residuals and its carry-over queue. A lane that is disabled for a whole tile therefore starts the next tile it takes from cleared residuals and an empty queue.
 
 Clocks
 ------
@@ -155,7 +155,10 @@ FIFO write pointer into ``clk_tx``            Gray code, two-stage synchronizer
 FIFO read pointer into ``clk_core``           Gray code, two-stage synchronizer
 FIFO words into ``clk_tx``                    held in storage, read only behind the synchronized write pointer
 FIFO write-side reset state into ``clk_tx``   two-stage synchronizer, which holds the read side in reset until the
-                                              write side has cleared
+                                              write side has cleared. The write side clears its pointer only once
+                                              the read side's reset has come back through a two-stage synchronizer
+                                              in ``clk_core``, and ends its request one edge later, so the write
+                                              pointer changes by one Gray step at a time while the read side runs
 ``clk_core`` and ``clk_cfg``                  synchronous and timed. Requests use a four-phase handshake whose
                                               request is one flip-flop, so a reset can never start a request
 start of ``clk_cfg`` (release 1.1)            ``cfg_start``, two flip-flops on the free branch of ``clk_core``,
