@@ -288,3 +288,36 @@ check-gate-metal-bad      ``capture_gate_open.patch`` on a    the gate's test en
 check-metal-scripts-bad   ``metal_bad/start.def`` and its     the layer comparison refuses a layout whose supply wire moved,
                           copies                              and the splice a scratch layout that lacks a touched net
 ========================  ==================================  ===================================================================
+
+Checks of release 1.4
+---------------------
+
+Release 1.4 lays both levels out anew, so the checks of the lane and the top with their spares (Checks of release 1.2) run on its layouts, with the capture gate's checks of release 1.3 moved to the release's RTL and netlists, and two tests of the faults that release 1.4 mends. ``flow/release.mk`` holds them. The checks of the spares that a metal-only change used, and of its scripts, run at commit 43a8b04 with release 1.3.
+
+==========================  ================================================  ==============================  ==========================
+check                       target                                            make target                     reads
+==========================  ================================================  ==============================  ==========================
+enable test                 a tile goes whole to the lanes enabled at its     ``check-enable``                patched RTL, testbench
+                            first beat's transfer, and ``STATUS`` agrees
+FIFO reset                  no stale word after a core reset, whatever the    ``check-fifo-reset``            ``rtl/``, own bench
+                            skew between the request and the pointer
+``CLOCK_CTRL`` and gate     as for release 1.3                                ``check-capture-free``,         patched RTL, final
+                                                                              ``check-capture-free-netlist``  netlists
+idle power, bit set         stated, not judged                                ``check-power-free``            final netlists
+==========================  ================================================  ==============================  ==========================
+
+The enable test is the testbench's ``enable`` run (``eco/bsf_top_tb_enable.patch``). Lane 0's PHY keeps only the 16 credits of its link reset while it is held, so lane 0's two tile buffers fill and the next tile's first beat waits in the ingress. Four steps then write ``CTRL`` while the beat waits: from 0x03 to 0x01 with tile 3's first two beats held (``STATUS`` must read 0x10301 before and after, and lane 1 must send 384 words), from 0xFF to 0xFD just after a first beat's transfer, around a first beat in the skid register behind a one-beat tile, and 0x01 then 0x03 while the pass-2 tile of a three-pass case waits. Each lane's words are compared with the model's case, which holds the words of the same stream with no ``CTRL`` writes. While lane 0 is released, ``STATUS`` must show lane 1 pending as long as more than 64 of its words are to come. The sign-off testbench runs the test after the ``starve`` run's own, since sign-off takes twelve runs at most. ``check-enable`` runs it alone in four states.
+
+The FIFO reset check (``scripts/checks/fifo_reset.sv``) takes the lane's FIFO and sender alone. It writes 85 words, so that the pointers stand at gray(21) and the storage holds older words, lets them all leave the link, applies the core reset alone for 16 cycles and writes 17 more words with the receiver holding its credits. It forces the input of the request's synchronizer to a copy of the request delayed by 0, 0.1 or 0.3 ns against the pointer's, and in a second sweep the pointer's against the request's, each over 80 phases of ``clk_tx`` in steps of 20 ps, and checks that the delay seen and the phase are those asked for. A trial fails on a stale word, a word lost, a word never written, a discarded word or a credit count changed by the reset. The check needs the simulator's exit code 0, which a failed assertion of the RTL turns to 1, and the last line ``FIFO RESET PASS``. It runs in under a second. It does not model metastability, and every pointer bit takes the same delay.
+
+The bad cases undo each mend in a copy of the RTL (``tests/cases/faults_bad/``). ``check-enable-bad`` requires release 1.3's ingress to fail every step of the enable test, and ``check-fifo-reset-bad`` requires release 1.3's FIFO to send a stale word at some phases with the request late by 0.3 ns, and none with the pointer late. ``check-capture-free-bad`` applies the two capture gate mutants of ``tests/cases/capture_bad/`` to the release's RTL. Release 1.2's RTL, which answered DECERR at 0x0018 and which release 1.3's bad case also ran, is no longer built.
+
+``make signoff`` runs ``checks-lane-release`` (the lane's checks of release 1.2 and the FIFO reset check), ``checks-top-release`` (the top's checks below, three at a time) and ``checks-release-bad`` (the bad cases of the spare check, the capture gate checks, the enable test and the FIFO reset check):
+
+::
+
+    check-spares-top check-floorplan-top-spares check-scan-top check-xcheck-rtl check-xcheck-top
+    check-hold-top-spares check-power-top check-power-free check-slvt-top check-clocks-top check-flat-top
+    check-capture-top check-gate-eco check-capture-free check-capture-free-netlist check-enable
+
+The comparison of the idle power with an earlier release's run of record (``check-power-spares``) is not among them, because the layouts are new. The figures of release 1.3 stand beside release 1.4's in ``runs/record-06.rst``.

@@ -276,3 +276,45 @@ M8   major     In the first ``make signoff`` of release 1.3     The folder is de
                the checks wrote at the root and would have
                read their own results from the wrong place.
 ===  ========  ===============================================  ===============================================  ==========================
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults that lose or corrupt data on the links of a system built as the documents say (D1, D2), and lays both levels out anew from the mended RTL. D3 to D6 came up while the new layouts and their checks were built.
+
+===  ========  ===============================================  ===============================================  ==========================
+id   severity  failing case                                     fix                                              test or run
+===  ========  ===============================================  ===============================================  ==========================
+D1   serious   Lane 0's two tile buffers full, tile 3's first   The enables are loaded into the beat and skid    ``enable`` (in the
+               two beats waiting in the ingress, ``STATUS``     registers with each beat at its transfer, and    ``starve`` run),
+               0x10301. ``CTRL`` written from 0x03 to 0x01:     the beat register's copy decides the wait for    ``check-enable``,
+               lane 1 sends 256 words, not 384. A ``CTRL``      the tile buffers, the write valids, the tile's   ``check-enable-bad``
+               write after a first beat's transfer decided its  enables and the pending bits. A first beat in
+               lanes, and a lane disabled and enabled again     the skid register behind a beat that ends a
+               while a first beat waited lost its residuals.    tile shows its enables too.
+D2   serious   A core reset alone, FIFO empty at gray(21): the  The write side clears its pointer only once the  ``check-fifo-reset``,
+               pointer cleared on the first reset edge while    read side's reset has come back through a        ``check-fifo-reset-bad``,
+               the flag rose, and a pointer bit sampled one     synchronizer in ``clk_core``, and ends its       assertion
+               ``clk_tx`` edge before the flag let the sender   request one edge later, so the pointer moves     ``one_step_while_read``
+               send a word written 32 writes earlier (0, 5 and  one Gray step at a time while the read side
+               15 of 80 phases with the flag 0, 0.1 and 0.3 ns  runs.
+               late).
+D3   major     ``cfg_start`` added by the ECO stage's start     ``cfg_start`` and the gates that hold the        ECO stage figures,
+               session to the new layout: the path from         configuration reset and the slave's request are  sign-off ``slack``
+               ``cfg_start[1]`` through the request's long      in ``rtl/``, placed and timed with the rest.
+               buffered wire to the slave's state missed setup  The start session adds only the chain output
+               by 137.8 ps at SS (one core period, where the    gates where the release holds them.
+               wire had been routed against a ``clk_cfg``
+               period).
+D4   minor     The capture gate's test enable, now from         The test enable's cone takes its strongest       sign-off ``electrical``
+               ``CAPTURE_FREE`` through the cone, left the      sizes, and a buffer amid the clones takes its
+               cone's two-input OR to drive the clones'         output.
+               buffers across the die: seven pins over the
+               250 ps slew limit (0.47 ns).
+D5   minor     With ``CLOCK_CTRL`` in ``rtl/``, the locked      Every bench reads the release's patched          sign-off ``bench`` of
+               testbench's ``calib`` run expects DECERR at      testbench, with the ``capture`` run (which runs  each configuration
+               0x0018 and failed the lane's bench.              ``calib`` first) in place of ``calib``.
+D6   minor     The random start's bad case ran release 1.0's    The case is dropped. The ``cfg_started``         ``check-random-start-bad``
+               RTL, which ``rtl/`` no longer holds.             mutant still fails 8 of 8 seeds, and the
+                                                                release 1.0 case is run at commit 43a8b04.
+===  ========  ===============================================  ===============================================  ==========================

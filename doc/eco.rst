@@ -3,6 +3,8 @@ Release 1.1: the ingress capture gate and a known start
 
 Release 1.1 is release 1.0 with one functional ECO on the top level, made on release 1.0's routed database. It has two parts. The ingress's 1,034 capture registers (the 512-bit beat and skid registers and their last, pass and start-of-stripe tags) take no clock edge while no beat is offered and none is held. And the top starts from a known state after its resets whatever the order in which they are released: the configuration side is reset when ``clk_cfg`` starts, and every chain output is held low outside the shift. The lane and every other part of the top are those of release 1.0.
 
+From release 1.4 the ECO is a stage of the top's own flow, run on the top's routed layout of each build, and it adds the capture gate and the chain outputs' gates alone. ``cfg_start`` and its gates, and ``CLOCK_CTRL``'s register, stand in ``rtl/`` and are synthesized, placed and timed with the rest of the top (:doc:`design_review`, D3). The sections below describe release 1.1, and say where release 1.4 differs.
+
 Why
 ---
 
@@ -17,7 +19,7 @@ The patch ``eco/bsf_top_rtl.patch`` adds a clock gate (``u_capture_gate``, throu
 
     capture_enable = in_valid || beat_valid || skid_valid
 
-A beat is offered in the cycle in which ``in_valid`` is high, so the gate passes the edge that takes it, and a beat held in either register is moved on under the same enable. Nothing is seen at the ports that was not seen before, and ``in_ready`` keeps its rule. The frozen RTL in ``rtl/`` is not changed. ``make`` applies the patch to a copy under ``build/bsf_top_eco/rtl``, and the testbench patch ``eco/bsf_top_tb.patch`` to a copy of ``tb/``.
+A beat is offered in the cycle in which ``in_valid`` is high, so the gate passes the edge that takes it, and a beat held in either register is moved on under the same enable. Nothing is seen at the ports that was not seen before, and ``in_ready`` keeps its rule. ``make`` applies the patch to a copy of ``rtl/`` under ``build/bsf_top_eco/rtl``, and the testbench patches (``eco/bsf_top_tb.patch``, then from release 1.4 ``eco/bsf_top_tb_capture.patch`` and ``eco/bsf_top_tb_enable.patch``) to a copy of ``tb/``. From release 1.4 the patch holds the gate alone, whose test enable is ``scan_mode`` or ``CAPTURE_FREE``, and the gate also clocks the enables that each beat carries (1,050 registers).
 
 The enable's ``in_valid`` term arrives 470 ps after the registers' mean clock, too late for the ingress's root gate. The gate is therefore cloned at the leaves of the ingress tree, where its clock arrives late enough, as derived in :doc:`floorplan` (Ingress capture gate).
 
@@ -30,14 +32,14 @@ The four-state start (the testbench's ``xcheck`` run, :doc:`checks`) failed on r
 - the configuration side: ``rst_cfg_n`` was released before ``clk_cfg`` ran, so the AXI slave and the configuration reset's own synchronizer held unknown values until the later configuration reset. The slave's request reached the register block after the core reset, and its ``done``, ``acknowledge`` and read-back state turned unknown and stayed so, since a counter that is unknown stays unknown. In silicon such a request is a random access to a register. The RTL hides it, because a condition that is unknown takes the ``else`` branch of an ``if``.
 - lane 0's link: the slave's unknown calibration write held the lane gates' enables unknown until the core reset, and at its start lane 0's ``clk_core`` edge came with an unknown level, which put unknown words on its link.
 
-The patch adds ``cfg_start`` to the clock and reset unit: two registers on the free branch of ``clk_core``, cleared by the divider's reset, that shift in a one where ``clk_cfg`` falls, as ``rst_core_cfg_n`` changes. Its second register is ``cfg_started``. Until it is set, the configuration side's reset is held, and ``bsf_top`` keeps the slave's request from the register block. The configuration side is thus reset by the first two edges of ``clk_cfg`` after every divider reset, the depth of its reset synchronizer, so that whatever the synchronizer held while the clock was stopped has left it before the reset is released (:doc:`spec`, Crossings, and :doc:`interface`, Resets). The calibration write is not held: until the configuration side is reset its clock is stopped, so it writes nothing, and the lane gates are held open by the core reset meanwhile.
+The patch of release 1.1 adds ``cfg_start`` to the clock and reset unit (in ``rtl/`` from release 1.4): two registers on the free branch of ``clk_core``, cleared by the divider's reset, that shift in a one where ``clk_cfg`` falls, as ``rst_core_cfg_n`` changes. Its second register is ``cfg_started``. Until it is set, the configuration side's reset is held, and ``bsf_top`` keeps the slave's request from the register block. The configuration side is thus reset by the first two edges of ``clk_cfg`` after every divider reset, the depth of its reset synchronizer, so that whatever the synchronizer held while the clock was stopped has left it before the reset is released (:doc:`spec`, Crossings, and :doc:`interface`, Resets). The calibration write is not held: until the configuration side is reset its clock is stopped, so it writes nothing, and the lane gates are held open by the core reset meanwhile.
 
 Each chain output port goes through an AND with ``scan_en``. In the shift it passes the chain, and outside it the port is low, as in the RTL (:doc:`spec`, Scan).
 
 The ECO flow
 ------------
 
-``make eco`` builds the ECO from a built release 1.0 (``make top-gds``). ``make signoff`` rebuilds release 1.0 first and then runs it.
+``make eco`` runs the ECO stage on a built top (``make top-gds``), and ``make signoff`` runs it between the top's layout and its spares. Where the layout holds the ``cfg_start`` registers already, as from release 1.4, the second session adds only the chain outputs' gates.
 
 ==============================  =====================================================================================
 step                            what it does
@@ -47,13 +49,15 @@ synthesis                       the patched RTL, with the release's synthesis sc
 cones                           ``scripts/eco/cones.py`` compares the patched netlist with the release's. Each new
                                 named cell is a clock gate whose enable cone is traced back to registers and ports
                                 that the release holds by name, and each register whose clock now comes from it is
-                                listed. The ``cfg_start`` registers, which the second session adds, are named to it.
-                                Any other difference stops the ECO.
+                                listed. In release 1.1 the ``cfg_start`` registers, which the second session added,
+                                were named to it. Any other difference stops the ECO.
 first session (``cones.tcl``)   on release 1.0's ``final.odb``: fill removed, the cone's cells added, the gate cloned
                                 at every leaf that clocks moved registers, the enable and test enable buffered to the
                                 clones, new cells placed with every released cell locked, touched nets routed again
                                 and extracted. An OR of more than two inputs on the enable is split so that the port
-                                passes a two-input OR alone, whatever shape synthesis gave the cone
+                                passes a two-input OR alone, whatever shape synthesis gave the cone. A test enable
+                                from a register (release 1.4) takes its cone's strongest sizes and a buffer amid the
+                                clones
 second session (``start.tcl``)  ``cfg_start``'s two scan registers and their logic beside the divider reset's
                                 synchronizer, stitched into the chain behind it; an OR (or NOR) with ``cfg_started``
                                 on every load of the configuration reset's synchronizer and of the slave's request but
@@ -77,7 +81,7 @@ The locked testbench runs on the patched RTL and on the ECO's netlist in the ECO
 A random start
 ~~~~~~~~~~~~~~
 
-``make check-random-start`` runs the ``randstart`` test of ``eco/bsf_top_tb_random.patch``, applied after the testbench patch, on the patched RTL from a random start, over seeds 1 to 8. The simulator draws every variable under ``bsf_top`` from the seed. This covers the registers with and without reset, every word of the SRAM and register file models, and the latches of the clock gate cells. The testbench stays in four states, and an unknown input is taken as 0 inside the top. The test releases ``rst_cfg_n`` before the first ``clk_core`` edge, the core and link resets 72 cycles later and ``rst_clk_n`` 24 cycles after them, so the configuration side's reset synchronizer still holds its drawn value when ``clk_cfg`` starts. It reads every register before the first write and fails on a response with no access running. It then runs the whole ``resets`` test, and it ends with a read held across a divider reset, which must not be taken on the first two ``clk_cfg`` edges after the release and must then return ``CTRL``, and with four tiles. ``make check-random-start-bad`` runs the same seeds on a copy with ``cfg_started`` tied to 1, on a copy whose register block takes the slave's request before ``cfg_started`` is set, and on release 1.0's RTL. CI runs both targets.
+``make check-random-start`` runs the ``randstart`` test of ``eco/bsf_top_tb_random.patch``, applied after the testbench patch, on the patched RTL from a random start, over seeds 1 to 8. The simulator draws every variable under ``bsf_top`` from the seed. This covers the registers with and without reset, every word of the SRAM and register file models, and the latches of the clock gate cells. The testbench stays in four states, and an unknown input is taken as 0 inside the top. The test releases ``rst_cfg_n`` before the first ``clk_core`` edge, the core and link resets 72 cycles later and ``rst_clk_n`` 24 cycles after them, so the configuration side's reset synchronizer still holds its drawn value when ``clk_cfg`` starts. It reads every register before the first write and fails on a response with no access running. It then runs the whole ``resets`` test, and it ends with a read held across a divider reset, which must not be taken on the first two ``clk_cfg`` edges after the release and must then return ``CTRL``, and with four tiles. ``make check-random-start-bad`` runs the same seeds on a copy with ``cfg_started`` tied to 1 and on a copy whose register block takes the slave's request before ``cfg_started`` is set. Release 1.0's RTL, which the table below lists, is run by it at commit 43a8b04 only, since ``rtl/`` no longer holds it. From release 1.4 the test runs on the release's RTL with the first testbench patch and its own (every seed passes, and the ``cfg_started`` mutant fails 8 of 8). CI runs both targets.
 
 ============================  ============  ===============================================
 RTL                           seeds failed  phases that failed

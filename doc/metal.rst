@@ -1,6 +1,8 @@
 Release 1.3: a way back from the capture gate, in metal
 =======================================================
 
+This page describes how release 1.3 was made. From release 1.4 ``CLOCK_CTRL`` is part of ``rtl/`` and both levels are laid out anew, so the change below is no longer built: its flow (``flow/bsf_top_metal/``), scripts (``scripts/metal/``), patches, configuration (``signoff/bsf_top_metal.toml``) and bad cases (``tests/cases/metal_bad/``) stay in the tree and run at commit 43a8b04. The way a metal-only change uses the spares of a release is the same for release 1.4's (:doc:`integration`, Metal-only changes).
+
 Release 1.3 adds the register ``CLOCK_CTRL`` at ``0x0018``, whose bit ``CAPTURE_FREE`` holds the ingress's capture gate open (:doc:`interface`, Register map). It is made as a change of the metal and via layers alone on release 1.2's routed top, with the spare cells that release 1.2 placed (:doc:`floorplan`, Spare cells), so that it can go onto wafers whose base layers were made for release 1.2. Every cell, fill included, keeps its place and its master. The lane is release 1.2's.
 
 Why

@@ -1,4 +1,4 @@
-# release 1.2: spare clusters in release 1.0's routed lane and in release 1.1's routed top
+# spare clusters in the routed lane and in the routed top after its ECO stage
 SPARES_LANE := $(BUILD)/bsf_lane_spares
 SPARES_TOP := $(BUILD)/bsf_top_spares
 SPARES_CHECKS_DIR := $(BUILD)/checks_spares
@@ -86,15 +86,15 @@ $(SPARES_LANE)/views/view.sdc: $(SPARES_LANE)/final.odb $(bsf_lane_SDC)
 	@grep -v '^ *set_driving_cell' $(bsf_lane_SDC) > $@
 
 $(SPARES_LANE)/views/bsf_lane_%.lib: $(SPARES_LANE)/views/view.sdc
-	@echo "timing view of release 1.2's lane at $*"
+	@echo "timing view of the lane with its spares at $*"
 	@$(call run_layout_corner,bsf_lane_spares,flow/lib/views.tcl,$(SPARES_LANE)/final.odb,$@,$<,$(basename $@).log,$*)
 
 $(SPARES_LANE)/views/bsf_lane.lef: $(SPARES_LANE)/views/view.sdc
-	@echo "abstract of release 1.2's lane"
+	@echo "abstract of the lane with its spares"
 	@$(call run_layout_corner,bsf_lane_spares,flow/lib/views.tcl,$(SPARES_LANE)/final.odb,$@,$<,$(basename $@).log,SS)
 
 $(SPARES_TOP)/final.gds: $(SPARES_TOP)/final.def flow/bsf_top/gds.py $(SPARES_LANE)/final.gds
-	@echo "GDS of release 1.2's top"
+	@echo "GDS of the top with its spares"
 	@klayout -zz -r flow/bsf_top/gds.py -rd def=$< -rd out=$@ -rd tech=$(call layout_views,bsf_top_spares,layer_map) \
 	  -rd lefs="$(call layout_views,bsf_top_spares,lefs)" -rd gds="$(call layout_views,bsf_top_spares,gds)" > $(SPARES_TOP)/gds.log 2>&1 \
 	  || { tail -20 $(SPARES_TOP)/gds.log; exit 1; }
@@ -131,13 +131,13 @@ check-spares-top:
 	@$(call check_spares,bsf_top,$(SPARES_TOP)/final.def,$(SPARES_CELL_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef \
 	  fakeregfile_128x64.lef) $(SPARES_LANE)/views/bsf_lane.lef,$$(cat $(SPARES_TOP)/reach_um.txt),$(SPARES_CHECKS_DIR)/spares)
 
-# the lane's abstract, which the top's database holds, is release 1.0's; make signoff builds only release 1.2's
+# the top's database holds the lane's abstract from before its spares, so the abstract with the spares must equal it
 check-abstract-lane: $(BUILD)/bsf_lane/views/bsf_lane.lef
 	@$(call checks_need,$(SPARES_LANE)/views/bsf_lane.lef $(BUILD)/bsf_lane/views/bsf_lane.lef)
 	@if cmp -s $(SPARES_LANE)/views/bsf_lane.lef $(BUILD)/bsf_lane/views/bsf_lane.lef; then \
-	  echo "abstract of release 1.2's lane: PASS, the same as release 1.0's"; \
+	  echo "abstract of the lane with its spares: PASS, the same as without"; \
 	else \
-	  echo "abstract of release 1.2's lane: FAIL, it differs from release 1.0's"; exit 1; \
+	  echo "abstract of the lane with its spares: FAIL, it differs from the one without"; exit 1; \
 	fi
 
 # the floorplan check on each level's finished layout
@@ -202,7 +202,7 @@ check-power-spares:
 	@python3 scripts/checks/power_ratio.py compare --changed $(SPARES_CHECKS_DIR)/power/ratios.txt --before flow/spares/release_power.txt \
 	  --names bsf_lane bsf_top "bsf_top own logic" --margin 0.1
 
-# every own check of release 1.2's levels; the top's run on the lane of release 1.2
+# every own check of both levels with their spares; the top's run on the lane with its spares
 SPARES_LANE_SETTINGS := CHECKS_LANE=$(SPARES_LANE) CHECKS_DIR=$(SPARES_CHECKS_DIR) \
   CHECKS_SIGNOFF_LANE=$(BUILD)/signoff/bsf_lane_spares_full/report.json
 SPARES_TOP_SETTINGS := $(SPARES_LANE_SETTINGS) CHECKS_TOP=$(SPARES_TOP) CHECKS_TOP_SDC=$(bsf_top_spares_SDC) \
@@ -243,9 +243,9 @@ check-spares-bad: check-spares-tiny check-capture-spares-bad check-floorplan-gat
 	@python3 $(SPARES_BAD)/run.py --out $(SPARES_CHECKS_DIR)/bad/bsf_top --def $(SPARES_TOP)/final.def --name bsf_top \
 	  $(SPARES_BAD_LEFS) --reach-um $$(cat $(SPARES_TOP)/reach_um.txt) --share-min 1.5 --share-max 3 --move auto
 
-# Hand-off of release 1.2: each level's files under the block's own name, each mode's constraints read alone at
-# every corner, and the spare list, all in the manifest. The top's checks read the lane of release 1.2.
-SPARES_HANDOFF := $(HANDOFF)/release_1.2
+# Hand-off of the release: each level's files under the block's own name, each mode's constraints read alone at
+# every corner, and the spare list, all in the manifest. The top's checks read the lane with its spares.
+SPARES_HANDOFF := $(HANDOFF)/release_1.4
 spares_handoff_files = $(addprefix $(SPARES_HANDOFF)/$(1)/$(1),.gds .lef .v _spares.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 spares_handoff_checks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SPARES_HANDOFF)/check/$(1)_$(mode)_$(corner).rpt))
@@ -263,14 +263,14 @@ $(SPARES_TOP)/views/view.sdc: $(SPARES_TOP)/final.odb $(bsf_top_spares_SDC)
 	@grep -v '^ *set_driving_cell' $(bsf_top_spares_SDC) > $@
 
 $(SPARES_TOP)/views/bsf_top_%.lib: $(SPARES_TOP)/views/view.sdc
-	@echo "timing view of release 1.2's top at $*"
+	@echo "timing view of the top with its spares at $*"
 	@$(call run_layout_corner,bsf_top_spares,flow/lib/views.tcl,$(SPARES_TOP)/final.odb,$@,$<,$(basename $@).log,$*)
 
 $(SPARES_TOP)/views/bsf_top.lef: $(SPARES_TOP)/views/view.sdc
-	@echo "abstract of release 1.2's top"
+	@echo "abstract of the top with its spares"
 	@$(call run_layout_corner,bsf_top_spares,flow/lib/views.tcl,$(SPARES_TOP)/final.odb,$@,$<,$(basename $@).log,SS)
 
-# $(1) level of release 1.2, $(2) block
+# $(1) level with the spares, $(2) block
 define spares_handoff_of
 $(SPARES_HANDOFF)/$(2)/$(2).gds: $(BUILD)/$(1)/final.gds
 $(SPARES_HANDOFF)/$(2)/$(2).v: $(BUILD)/$(1)/final.v
@@ -291,7 +291,7 @@ $(SPARES_HANDOFF)/$(2)/$(2)_%.spef: $(BUILD)/$(1)/final_%.spef
 $(SPARES_HANDOFF)/$(2)/$(2)_func.sdc: $($(1)_SDC)
 $(SPARES_HANDOFF)/$(2)/$(2)_shift.sdc: $($(1)_SDC_SHIFT)
 $(SPARES_HANDOFF)/$(2)/$(2)_%.sdc: $(BUILD)/$(1)/final.odb $($(1)_BELOW) flow/lib/handoff_sdc.tcl
-	@echo "$$* constraints of release 1.2's $(2) for the hand-off"
+	@echo "$$* constraints of the release's $(2) for the hand-off"
 	@mkdir -p $$(@D) $(SPARES_HANDOFF)/logs
 	@$$(call run_layout,$(1),flow/lib/handoff_sdc.tcl,$(BUILD)/$(1)/final.odb,$$@,$$(filter %.sdc,$$^),$(SPARES_HANDOFF)/logs/$(2)_$$*.log)
 
@@ -313,10 +313,10 @@ endef
 $(eval $(call spares_handoff_of,bsf_lane_spares,bsf_lane))
 $(eval $(call spares_handoff_of,bsf_top_spares,bsf_top))
 
-# $(1) level of release 1.2, $(2) block, $(3) mode
+# $(1) level with the spares, $(2) block, $(3) mode
 define spares_handoff_check_of
 $(SPARES_HANDOFF)/check/$(2)_$(3)_%.rpt: $(SPARES_HANDOFF)/$(2)/$(2)_$(3).sdc $(SPARES_HANDOFF)/$(2)/$(2).v flow/lib/handoff_check.tcl $($(1)_HANDOFF_NEEDS)
-	@echo "$(3) constraints of release 1.2's $(2) read alone at $$*"
+	@echo "$(3) constraints of the release's $(2) read alone at $$*"
 	@mkdir -p $$(@D)
 	@HANDOFF_LIBS="$$(call spares_handoff_libs,$(1),$$*)" \
 	  $$(call run_layout_corner,$(2),flow/lib/handoff_check.tcl,$(SPARES_HANDOFF)/$(2)/$(2).v,$$@,$$<,$$(basename $$@).log,$$*)
