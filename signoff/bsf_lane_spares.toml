@@ -135,7 +135,12 @@ reason = "Gray-coded read pointer into clk_core"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tx_fifo.wr_in_reset"]
-reason = "write-side reset state, which holds the read side in reset until the write side has cleared"
+reason = "write-side reset request, which holds the read side in reset until the write side has cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.u_reset_sync.stage2"]
+reason = "the read side's reset, acknowledged into clk_core, after which the write side clears its pointer"
 
 [[crossing]]
 scheme = "qualified"

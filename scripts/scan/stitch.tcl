@@ -161,6 +161,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "scan stitch: chain $chain holds only synchronizer first stages"
   }
   set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
+
+  # nor is one followed by a lockup latch: it trades places with a flip-flop of its domain that is followed by
+  # another of that domain
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set inst [lindex $order $index]
+    if {!$first_stage($inst) || $domain($inst) eq $domain([lindex $order [expr {$index + 1}]])} {
+      continue
+    }
+    set swap -1
+    for {set other 0} {$other < $index} {incr other} {
+      set candidate [lindex $order $other]
+      if {$domain($candidate) eq $domain($inst) && !$first_stage($candidate)
+          && $domain([lindex $order [expr {$other + 1}]]) eq $domain($inst)} {
+        set swap $other
+      }
+    }
+    if {$swap < 0} {
+      error "scan stitch: chain $chain has no place for the synchronizer first stage [plain_name $inst]"
+    }
+    set order [lreplace [lreplace $order $index $index [lindex $order $swap]] $swap $swap $inst]
+  }
   lappend chains $order
 }
 
