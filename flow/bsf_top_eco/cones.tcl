@@ -156,31 +156,32 @@ foreach pin {ENA SE} {
     set source [odb::dbNet_create $db_block [$hub getName]_net]
     [$hub findITerm Y] connect $source
     place_at $hub $middle
-  } elseif {$pin eq "SE"} {
-    # A test enable that comes from a register through the cone crosses the die like a port: the cone's cells
-    # take their strongest size and a buffer amid the clones takes the cone's output.
-    set cone_names [lmap cell $eco_cells {lindex $cell 0}]
-    set nets [list [signal_net $signal]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {[catch {net_driver $net} driver] || [lsearch -exact $cone_names [$driver getName]] < 0} {
-        continue
-      }
-      $driver swapMaster [[ord::get_db] findMaster [strongest [[$driver getMaster] getName]]]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend nets [$iterm getNet]
+  } else {
+    # A cone's output reaches the groups' buffers through a hub amid the clones, so the cone's last gate
+    # drives one input. A test enable from a register crosses the die like a port, so its cone's cells take
+    # their strongest size too.
+    if {$pin eq "SE"} {
+      set cone_names [lmap cell $eco_cells {lindex $cell 0}]
+      set nets [list [signal_net $signal]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[catch {net_driver $net} driver] || [lsearch -exact $cone_names [$driver getName]] < 0} {
+          continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster [strongest [[$driver getMaster] getName]]]
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend nets [$iterm getNet]
+          }
         }
       }
     }
-    set hub [odb::dbInst_create $db_block [[ord::get_db] findMaster $spread_master] eco_se_hub]
+    set hub [odb::dbInst_create $db_block [[ord::get_db] findMaster $hub_master] eco_[string tolower $pin]_hub]
     [$hub findITerm A] connect [signal_net $signal]
     set source [odb::dbNet_create $db_block [$hub getName]_net]
     [$hub findITerm Y] connect $source
     place_at $hub $middle
-  } else {
-    set source [signal_net $signal]
   }
   spread $source [lmap clone $clones {$clone findITerm $pin}] $spread_master $spread_group eco_[string tolower $pin]
 }

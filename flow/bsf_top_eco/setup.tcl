@@ -8,4 +8,5 @@ set release_dir build/bsf_top
 set clone_master ICGx5_ASAP7_75t_L
 set spread_master BUFx12f_ASAP7_75t_L
 set spread_group 13
+set hub_master BUFx16f_ASAP7_75t_L
 set port_buffer_master BUFx6f_ASAP7_75t_L
