@@ -12,7 +12,7 @@ diff -ruN a/tb/bsf_tb.sv b/tb/bsf_tb.sv
 diff -ruN a/tb/bsf_tb_enable.svh b/tb/bsf_tb_enable.svh
 --- a/tb/bsf_tb_enable.svh
 +++ b/tb/bsf_tb_enable.svh
-@@ -0,0 +1,170 @@
+@@ -0,0 +1,191 @@
 +  // every observed lane has sent all it was given ahead of the held beats
 +  task automatic wait_drained(input logic [7:0] lanes, input int words_held, input int timeout_cycles);
 +    int waited;
@@ -115,6 +115,27 @@ diff -ruN a/tb/bsf_tb_enable.svh b/tb/bsf_tb_enable.svh
 +    link_hold[0] = 1'b0;
 +    watch_pending(1, 20000);
 +    end_step(8'hFF);
++
++    // Every lane but lane 1 is held with both tile buffers full and then disabled before the next tile is
++    // offered. That tile goes to lane 1 at once, since a disabled lane never holds the ingress.
++    phase = "disabled while held";
++    reg_write(REG_CTRL, 32'hFF);
++    clear_counters();
++    for (int lane = 0; lane < 8; lane++)
++      link_hold[lane] = lane != 1;
++    play_tiles(0, 1, 8'hFF, 20000);
++    wait_drained(8'h02, 0, 20000);
++    reg_write(REG_CTRL, 32'h02);
++    play_tiles(2, 2, 8'h02, 2000);
++    wait_drained(8'h02, 0, 20000);
++    for (int lane = 0; lane < 8; lane++)
++      link_hold[lane] = 1'b0;
++    wait_idle(20000);
++    check_reg(REG_TILES, case_tiles);
++    check_reg(REG_CARRY_DROP + 16'(4), case_drops[1]);
++    for (int lane = 0; lane < 8; lane++)
++      flush_expected(lane);
++    reg_write(REG_CTRL, 32'hFF);
 +
 +    // The one-beat tile 4 is held for lane 0 alone and the first beat of tile 5 waits behind it in the
 +    // skid register. Lane 1 misses tile 4, and the model gives it the same words for tile 5 either way,

@@ -187,7 +187,8 @@ check-enable: $(ECO_DIR)/rtl/bsf_top.v
 	@$(call enable_run,$(ECO_DIR)/rtl,$(RELEASE_CHECKS_DIR)/enable/mended.log)
 	@echo "the enable test passes on the release's RTL"
 
-# release 1.3's ingress must fail each step of the enable test
+# Release 1.3's ingress must fail each step of the enable test, and an ingress whose wait for the tile buffers
+# counts lane 2 whatever its enable (a survivor of sign-off's mutant draw) must fail the step with lanes held.
 check-enable-bad: $(ECO_DIR)/rtl/bsf_top.v
 	@$(call release_mutant,$(RELEASE_CHECKS_DIR)/enable_bad,$(FAULT_BAD_CASES)/bsf_ingress_unmended.patch)
 	@if $(call enable_run,$(RELEASE_CHECKS_DIR)/enable_bad/rtl,$(RELEASE_CHECKS_DIR)/enable_bad/unmended.log); then \
@@ -199,3 +200,12 @@ check-enable-bad: $(ECO_DIR)/rtl/bsf_top.v
 	done
 	@grep '^ERROR .* \[enable/' $(RELEASE_CHECKS_DIR)/enable_bad/unmended.log
 	@echo "the enable test fails release 1.3's ingress in every step"
+	@$(call release_mutant,$(RELEASE_CHECKS_DIR)/enable_held,$(FAULT_BAD_CASES)/lanes_ready_disabled.patch)
+	@if $(call enable_run,$(RELEASE_CHECKS_DIR)/enable_held/rtl,$(RELEASE_CHECKS_DIR)/enable_held/mutant.log); then \
+	  echo "the enable test passed an ingress that waits for a disabled lane's tile buffers"; exit 1; \
+	fi
+	@grep '^ERROR .* \[enable/' $(RELEASE_CHECKS_DIR)/enable_held/mutant.log
+	@grep -q '^ERROR .* \[enable/disabled while held\] ingress stuck' $(RELEASE_CHECKS_DIR)/enable_held/mutant.log \
+	  && ! grep '^ERROR .* \[enable/' $(RELEASE_CHECKS_DIR)/enable_held/mutant.log | grep -qv 'disabled while held' \
+	  || { echo "the enable test failed that ingress for another cause"; exit 1; }
+	@echo "the enable test fails an ingress that waits for a disabled lane's tile buffers"
