@@ -280,7 +280,7 @@ M8   major     In the first ``make signoff`` of release 1.3     The folder is de
 Release 1.4
 -----------
 
-Release 1.4 mends two faults that lose or corrupt data on the links of a system built as the documents say (D1, D2), and lays both levels out anew from the mended RTL. D3 to D6 came up while the new layouts and their checks were built.
+Release 1.4 mends two faults that lose or corrupt data on the links of a system built as the documents say (D1, D2), and lays both levels out anew from the mended RTL. D3 to D7 came up while the new layouts and their checks were built.
 
 ===  ========  ===============================================  ===============================================  ==========================
 id   severity  failing case                                     fix                                              test or run
@@ -317,4 +317,8 @@ D5   minor     With ``CLOCK_CTRL`` in ``rtl/``, the locked      Every bench read
 D6   minor     The random start's bad case ran release 1.0's    The case is dropped. The ``cfg_started``         ``check-random-start-bad``
                RTL, which ``rtl/`` no longer holds.             mutant still fails 8 of 8 seeds, and the
                                                                 release 1.0 case is run at commit 43a8b04.
+D7   minor     The top's mutant draw left ``beat_enable[2]``    The enable test holds every link but lane 1's    ``enable``, step ``disabled
+               stuck at 1 in ``lanes_ready`` alive: no run      until those lanes' tile buffers are full,        while held``,
+               held a disabled lane's tile buffers full while   disables them and offers a tile, which lane 1    ``check-enable-bad``,
+               a tile for the other lanes came.                 must take at once.                               sign-off ``mutants``
 ===  ========  ===============================================  ===============================================  ==========================

@@ -237,10 +237,14 @@ A gate at the root cannot close before any wire is counted. The gate is therefor
 
 The clones are ICGx5 (LVT) in place of BUFx6f leaf buffers, which moves the capture registers' clock about 15 ps later (mean 579 ps at SS, against 565 ps in release 1.0). The test enable reaches the clones from a buffer at the ``scan_mode`` pin and another amid them. From release 1.3 an OR gate of cluster c08 stands between the two and adds ``CAPTURE_FREE``, which comes from the register block through three spare buffers (:doc:`metal`).
 
+In release 1.4 the ECO stage runs on the top's new layout, whose ingress tree has 62 leaves with capture registers, so there are 62 clones, and 54 leaf buffers are removed. The clones take their clock at 409 to 442 ps at SS, earlier than on release 1.0's layout. The cone's last OR therefore drives one BUFx16f amid the clones, which drives the groups' BUFx12f buffers, and the test enable, now ``scan_mode`` or ``CAPTURE_FREE`` through the cone, reaches the clones the same way (:doc:`design_review`, D4). The ECO stage ends with +6.2 ps at SS in the layout tool (``runs/record-06.rst``).
+
 Worst setup path
 ----------------
 
-The top's worst setup path at SS runs from ``u_tile_buffer0.fill_bank`` to a write data register of tile buffer 7 (``u_tile_buffer7.bank_write_data[39]``), with +17.4 ps in release 1.2's sign-off, as in release 1.1's. It is the tile buffers' fill handshake, which closes in one core cycle. Tile buffer 0's ``fill_ready`` joins the other seven in the ingress's ``lanes_ready``, which decides ``take``, and ``write_valid[7]`` then enables the 64 write data registers of tile buffer 7. The launching register stands in channel B of column 0 in the north row, at (105, 158) um, the ready and take logic near the middle of the spine in column 1, and the capturing register on the strip along the south lanes in column 1, at (154, 70) um. The path thus crosses the spine from the north row to the south row. Its cells lie 219 um apart one after the next, against 137 um in a straight line, and its nets hold 383 um of routed wire with their branches.
+In release 1.4 the top's worst setup path at SS runs from the AXI slave's request address (``u_axi_slave.request_address[11]``, on ``clk_cfg``) through the calibration write's decode to the enable of lane 0's root clock gate (``u_clock_reset.u_lane_gate0.u_icg``), with +9.7 ps in the sign-off of ``record-06``. The gate stands at the root, so its clock arrives 123.4 ps after the ``clk_core`` edge, while the request register's clock, through the divider and the ``clk_cfg`` tree, arrives 536.0 ps after its own. The register's clock to output and ten gates and buffers, two hold cells among them, take 450.8 ps, and uncertainty and setup time 83.4 ps less 15.4 ps of common path. The next paths, with +17.8 to +27.2 ps, run from the ``clk_cfg`` divider to ``cfg_start[1]`` and to the register block's acknowledge. The slack of +9.7 ps allows a period of 931.3 ps at most (1.074 GHz).
+
+In releases 1.1 to 1.3 the worst path at SS ran from ``u_tile_buffer0.fill_bank`` to a write data register of tile buffer 7 (``u_tile_buffer7.bank_write_data[39]``), with +17.4 ps in release 1.2's sign-off, as in release 1.1's. It is the tile buffers' fill handshake, which closes in one core cycle. Tile buffer 0's ``fill_ready`` joins the other seven in the ingress's ``lanes_ready``, which decides ``take``, and ``write_valid[7]`` then enables the 64 write data registers of tile buffer 7. The launching register stands in channel B of column 0 in the north row, at (105, 158) um, the ready and take logic near the middle of the spine in column 1, and the capturing register on the strip along the south lanes in column 1, at (154, 70) um. The path thus crosses the spine from the north row to the south row. Its cells lie 219 um apart one after the next, against 137 um in a straight line, and its nets hold 383 um of routed wire with their branches.
 
 ================================================================  ==========
 item (sign-off, SS)                                               ps
@@ -259,7 +263,7 @@ slack                                                             +17.4
 
 The tile buffers take their clock from their lanes' root gates, and lane gate 0's branch reaches the launching register 92.7 ps after lane gate 7's branch reaches the capturing one. The wires themselves add little delay: in a timing session on the layout's own parasitics they add 32 ps at the path's input pins, while the six buffers that drive them and the enable's loads take 220 ps. The path is therefore bounded by its 17 stages across the spine, by the skew between two gated branches and by the four hold cells. The clock tree and routing stages of release 1.0 put those cells on the write data input for the short path from the ingress's beat register, before the clock ECO balanced the trees. In the same session at FF that input keeps +107.9 ps of hold slack with them, against the 77.5 ps that they add there, and at SS the session gives the path +5.4 ps, as the flat check does.
 
-Because no other path of the top has less slack at SS, this one bounds any faster speed grade. Its +17.4 ps allow a period of 923.6 ps at most (1.083 GHz). The next four paths in sign-off's report are the same handshake, from tile buffer 7's ``full`` state to tile buffer 3 and from ``fill_bank`` to other bits, with +17.5 to +21.1 ps, and the configuration start follows with +27.4 ps. A faster grade therefore needs the handshake itself shortened in every column, with fewer stages, less skew between the lane gates' branches or less hold delay at the write data inputs, and no change of the constraints can give it.
+On release 1.2's layout no other path of the top had less slack at SS, so this one bounded any faster speed grade. Its +17.4 ps allowed a period of 923.6 ps at most (1.083 GHz). The next four paths in that sign-off's report were the same handshake, from tile buffer 7's ``full`` state to tile buffer 3 and from ``fill_bank`` to other bits, with +17.5 to +21.1 ps, and the configuration start follows with +27.4 ps. A faster grade therefore needs the handshake itself shortened in every column, with fewer stages, less skew between the lane gates' branches or less hold delay at the write data inputs, and no change of the constraints can give it.
 
 Spare cells
 -----------
@@ -344,7 +348,22 @@ top, ``u_ingress``     1,055      13                40.2
 .. image:: images/bsf_top_spares.png
    :width: 100%
 
-The maps show each level's registers (blue), its macros (grey) and its clusters (red), drawn from the spare check's list (``make spares-images``).
+The tables above are those of release 1.2's layouts. Release 1.4 places its spares by the same rules on its new layouts, in the run of record ``record-06``:
+
+==================================  ====================  ====================
+figure, release 1.4                 lane                  top
+==================================  ====================  ====================
+registers (the start's)             4,493                 4,713
+usual setup slack at SS (median)    303.1 ps              244.8 ps
+reach from the slack                76 um                 59 um
+reach used                          25 um                 50 um
+clusters                            24                    32
+spares and tie cells                432 and 72            608 and 96
+spare area                          64.4 um2, 1.96%       96.6 um2, 1.97%
+farthest register                   19.76 um              48.55 um
+==================================  ====================  ====================
+
+The maps show release 1.4's registers (blue), macros (grey) and clusters (red) at each level, drawn from the spare check's list (``make spares-images``).
 
 Checks
 ------

@@ -61,3 +61,24 @@ bsf_top  func   3,253           241.5                5.07       +31.0           
 bsf_top  shift  517             38.2                 0.80       +31.0               +17.1               +7.8
 bsf_top  both   3,770           279.7                5.88
 =======  =====  ==============  ===================  =========  ==================  ==================  ==================
+
+Release 1.4
+-----------
+
+Release 1.4 lays both levels out anew and adds the spares as release 1.2 did. The top's hold-fix cells are those of its own stages and of its ECO stage's shift and functional sessions. The tables are those of ``make checks-lane-spares`` and ``make checks-top-release`` in the run of record ``record-06`` (``runs/record-06.rst``), with sign-off's slack of release 1.4. The spares' own delay cells (48 in the lane, 64 at the top) are not counted. The top's worst hold slack, +3.9 ps at FF, is 3.9 ps less than release 1.3's, and the lane's +9.6 ps is 3.7 ps less.
+
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+level     mode   hold-fix cells  hold-fix area (um2)  share (%)  hold slack SS (ps)  hold slack TT (ps)  hold slack FF (ps)
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+bsf_lane  func   935             75.8                 2.31       +36.3               +19.3               +9.6
+bsf_lane  shift  196             15.7                 0.48       +36.3               +24.0               +13.3
+bsf_lane  both   1,131           91.5                 2.79
+========  =====  ==============  ===================  =========  ==================  ==================  ==================
+
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================
+level    mode   hold-fix cells  hold-fix area (um2)  share (%)  hold slack SS (ps)  hold slack TT (ps)  hold slack FF (ps)
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================
+bsf_top  func   2,702           203.1                4.15       +13.4               +14.1               +3.9
+bsf_top  shift  591             45.2                 0.92       +13.4               +14.1               +3.9
+bsf_top  both   3,293           248.3                5.08
+=======  =====  ==============  ===================  =========  ==================  ==================  ==================

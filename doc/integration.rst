@@ -182,6 +182,20 @@ ingress, by the unit served           0.295, 5.262, 5.6%           2.084, 5.465,
 
 With the bit clear every ratio passes and equals release 1.2's to the first decimal: the block idles 3 uW higher and the top's own logic 2 uW, the new wires and the spares now switching with the register block's clock. ``check-power-metal`` holds each ratio to release 1.2's within 0.1 points. With the bit set the capture registers take every edge again and the ingress idles at 2.084 mW, 1.789 mW more than with the bit clear, which is the cost of the way back. The top's own logic then idles at 18.5% of its full load, as release 1.0's did (18.4%), over the limit of 15%, while the whole block stays at 5.3%. The bit is meant for a fault of the capture gate, and the limit is judged with it at its reset value. The lane's runs are those of release 1.2's lane, and the lane was not run with the bit set, since the bit acts only at the top.
 
+Release 1.4 is laid out anew, and its figures below come from the own checks of the run of record ``record-06`` (``runs/record-06.rst``): ``check-power-lane`` and ``check-power-top`` with ``CAPTURE_FREE`` clear, and ``check-power-free`` with it set (``build/release_checks/power_free/bsf_top/ratio.txt``). Release 1.3's are those of ``record-05`` above.
+
+====================================  ===========================  ===========================  ===========================
+level                                 release 1.4, bit clear       release 1.4, bit set         release 1.3, bit clear
+------------------------------------  ---------------------------  ---------------------------  ---------------------------
+\                                     idle, full load (mW), ratio  idle, full load (mW), ratio  idle, full load (mW), ratio
+====================================  ===========================  ===========================  ===========================
+lane (lane 0)                         0.138, 10.814, 1.3%          not run                      0.146, 10.723, 1.4%
+whole block, top and eight lanes      4.089, 112.191, 3.6%         5.965, 112.412, 5.3%         4.020, 110.268, 3.6%
+top's own logic, without the lanes    2.983, 26.127, 11.4%         4.859, 26.341, 18.4%         2.849, 24.933, 11.4%
+====================================  ===========================  ===========================  ===========================
+
+With the bit clear every ratio passes the limit of 15%. At the top the new layout draws 2% (block) and 5% (own logic) more than release 1.3's, in idle and at full load alike, so the ratios stay as they were. The lane idles 8 uW lower. With the bit set the top's own logic idles at 18.4% of its full load, over the limit, as in release 1.3, and the bit is judged at its reset value.
+
 SRAMs and register files
 ------------------------
 
@@ -233,9 +247,9 @@ The chain table of each level is its scan report, ``reports/scan_chains.rpt`` in
 Metal-only changes
 ------------------
 
-Release 1.2 carries spare cells in both levels (:doc:`floorplan`, Spare cells), so that a fix found once the base layers are made can be done in the metal and via layers alone. A spare is found by its name (``spare_c07_nand0``) or from the hand-off's spare list, which gives its place. It is used by taking its inputs off the tie net, wiring them and its output into the function, and leaving the tie cell and the other spares as they are. A spare flip-flop's clock is taken from the nearest leaf of its domain's tree: the leaf buffer (``clkbuf_leaf_*``) nearest the spare whose registers the timer puts in the wanted clock, behind the same clock gate where the register joins a gated branch, and its ``CLK`` pin moved from the tie net to that leaf's net. One more load on a leaf of 20 to 30 sinks moves that leaf's arrival by a few ps, which the change must time. A spare flip-flop used in the function stays outside the scan chains, with ``SE`` and ``SI`` left tied low, unless the change also stitches it.
+From release 1.2 both levels carry spare cells (:doc:`floorplan`, Spare cells), so that a fix found once the base layers are made can be done in the metal and via layers alone. A spare is found by its name (``spare_c07_nand0``) or from the hand-off's spare list, which gives its place. It is used by taking its inputs off the tie net, wiring them and its output into the function, and leaving the tie cell and the other spares as they are. A spare flip-flop's clock is taken from the nearest leaf of its domain's tree: the leaf buffer (``clkbuf_leaf_*``) nearest the spare whose registers the timer puts in the wanted clock, behind the same clock gate where the register joins a gated branch, and its ``CLK`` pin moved from the tie net to that leaf's net. One more load on a leaf of 20 to 30 sinks moves that leaf's arrival by a few ps, which the change must time. A spare flip-flop used in the function stays outside the scan chains, with ``SE`` and ``SI`` left tied low, unless the change also stitches it.
 
-The change is judged by a sign-off configuration of its own whose frozen table starts from release 1.2's ``final.def`` and keeps the base layers, so that every cell, fill included, stays in its place with its master. Any metal and via layer that carries signals may change: M1 to M6 in the lane, and M1 to M7 with the vias between them at the top. The top's V7, M8, V8 and M9 hold only the supply grid and are kept as well:
+The change is judged by a sign-off configuration of its own whose frozen table starts from the release's ``final.def`` and keeps the base layers, so that every cell, fill included, stays in its place with its master. Any metal and via layer that carries signals may change: M1 to M6 in the lane, and M1 to M7 with the vias between them at the top. The top's V7, M8, V8 and M9 hold only the supply grid and are kept as well:
 
 ::
 
@@ -246,7 +260,7 @@ The change is judged by a sign-off configuration of its own whose frozen table s
 
 A fix of one or two gates within the reach closes on a path with the level's usual setup slack. Slower paths need a shorter detour or a larger spare, and hold is mended with the clusters' delay cells.
 
-Release 1.3 is the first such change, made at the top with 18 of its spares (:doc:`metal`). Its spare flip-flop is stitched into chain 4, so that chain is one register longer than in release 1.2, and its chain table is ``reports/scan_chains.rpt`` in ``build/bsf_top_metal``.
+Release 1.3 was the first such change, made at the top with 18 of release 1.2's spares (:doc:`metal`). Release 1.4 is laid out anew with spares of its own, none of them used.
 
 Hand-off views
 --------------
@@ -274,9 +288,7 @@ file                              content
 
 The logs of the constraint sessions are kept in ``build/handoff/logs/`` and the check reports in ``build/handoff/check/``. Neither folder is delivered.
 
-Release 1.2 is delivered the same way from its own layouts, under ``build/handoff/release_1.2/bsf_lane/`` and ``build/handoff/release_1.2/bsf_top/`` (``make views-spares``). Each folder also holds ``<level>_spares.txt``, the list of the level's spares that the spare check writes: the spares of each cluster, then one line a spare with its cluster, instance, master, centre in um and tie cells. The manifest covers it. The top's timing views and checks read the lane of release 1.2, whose abstract is release 1.0's exactly.
-
-Release 1.3 is delivered under ``build/handoff/release_1.3/`` (``make views-metal``). Its ``bsf_top/`` folder holds the files of release 1.3's top in the same form, each mode's constraints read alone at every corner, and its spare list marks the 18 spares that the change used (``used`` in its last column, ``spare`` for the others). Its ``bsf_lane/`` folder is release 1.2's lane hand-off, copied after its manifest is checked.
+Release 1.4 is delivered from its layouts with the spares, under ``build/handoff/release_1.4/bsf_lane/`` and ``build/handoff/release_1.4/bsf_top/`` (``make views-spares``). Each folder also holds ``<level>_spares.txt``, the list of the level's spares that the spare check writes: the spares of each cluster, then one line a spare with its cluster, instance, master, centre in um and tie cells. The manifest covers it. The top's timing views and checks read the lane with its spares, whose abstract is the same as the lane's before its spares. ``make views`` writes the layouts before the ECO stage and the spares, which are not delivered. Releases 1.2 and 1.3 were delivered from commit 43a8b04.
 
 Constraints
 ~~~~~~~~~~~

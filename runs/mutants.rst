@@ -48,3 +48,18 @@ Release 1.3
 -----------
 
 Release 1.3's sign-off draws its mutants from the top with both patches (``signoff/bsf_top_metal.toml``), and the testbench has the ``capture`` test of ``CLOCK_CTRL``. The draw is release 1.1's: it catches 26 of 30 (86.7%, against the top's bar of 70%), and draws 3, 7, 8 and 30 survive with the reasons above. With ``CAPTURE_FREE`` at its reset value, draw 7 still holds the capture gate open in the functional mode, and ``check-gate-metal`` counts the gate's edges on release 1.3's RTL as ``check-gate-eco`` does on release 1.1's. With the mutant planted in a copy of release 1.3's RTL, ``check-gate-metal-bad`` sees that check fail. None of the 30 draws falls in the new register's logic. The test of that logic is the ``capture`` run, which fails on release 1.2's RTL and on a copy of release 1.3's RTL in which the bit does not reach the gate (``make check-capture-free-bad``).
+
+Release 1.4
+-----------
+
+Release 1.4's sign-off (``signoff/bsf_top_spares.toml``) draws its mutants from the release's RTL, whose mended ingress changes the draw. In the first whole ``make signoff`` of release 1.4 (commit 30dac1f) the top's draw caught 26 of 30 (86.7%) and 20 of 20 in control logic. Three survivors are those of the table above under new numbers (4 for 3, 9 for 8, 30 for 30). The fourth was new:
+
+=====  ===============================================  ==============================================================
+draw   change                                           why no test saw it
+=====  ===============================================  ==============================================================
+8      ``bsf_ingress``: ``beat_enable[2]`` stuck at 1   the wait for the tile buffers counts lane 2 whatever its
+       in ``~beat_enable`` of ``lanes_ready``           enable; no run held a disabled lane's tile buffers full while
+                                                        a tile for the other lanes came
+=====  ===============================================  ==============================================================
+
+Draw 8 got a step of the enable test, ``disabled while held`` (:doc:`../doc/checks`, Checks of release 1.4): every link but lane 1's is held until those lanes' tile buffers are full, ``CTRL`` is written to 0x02, and the next tile must be taken within 2,000 cycles. The design passes. The mutant, planted in a copy of the RTL (``tests/cases/faults_bad/lanes_ready_disabled.patch``), stops the ingress at the tile's first beat and fails that step alone, as does the same change on bit 7, and ``check-enable-bad`` runs it. In the run of record ``record-06`` the draw catches 27 of 30 (90.0%) and 20 of 20 in control logic, and the survivors are 4, 9 and 30. The lane's draw catches 30 of 30.

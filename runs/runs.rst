@@ -78,6 +78,15 @@ metal-01c   metal, final    +5.4    0      +8.9     --        0      4,760.7    
 metal-02    sign-off        +17.3   0      +7.8     --        0      4,760.7     make signoff of d5c672e: PASS, checks stopped (``metal-01.rst``)
 record-05   sign-off        +73.2   0      +13.3    --        0      3,303.7     run of record, release 1.2's lane: SIGNOFF PASS (``record-05.rst``)
 record-05   sign-off        +17.4   0      +7.8     --        0      4,760.7     run of record, release 1.3's top: SIGNOFF PASS (``record-05.rst``)
+mend-01     ECO, final      -137.8  -489   +8.5     --        0      not kept    ``cfg_start`` added by the ECO stage (``record-06.rst``)
+mend-02     ECO, final      +3.6    0      +6.8     --        0      not kept    ``cfg_start`` in the RTL; test enable slew (``record-06.rst``)
+mend-03     ECO, final      +4.0    0      +5.7     --        0      not kept    test enable's cone sized, hub (``record-06.rst``)
+ror-12      sign-off        +98.7   0      +13.0    --        0      3,278.6     lane: crossings fail, stopped (``record-06.rst``)
+ror-13      ECO, final      -19.7   --     +5.4     --        0      not kept    enable groups driven by the OR (``record-06.rst``)
+mend-04     ECO, final      +6.2    0      +5.4     --        0      4,891.6     enable's hub (``record-06.rst``)
+ror-14      sign-off        +9.7    0      +3.9     --        0      4,891.6     top: SIGNOFF PASS, mutant draw 8 alive (``record-06.rst``)
+record-06   sign-off        +103.4  0      +9.6     --        0      3,282.3     run of record, release 1.4's lane: SIGNOFF PASS (``record-06.rst``)
+record-06   sign-off        +9.7    0      +3.9     --        0      4,891.6     run of record, release 1.4's top: SIGNOFF PASS (``record-06.rst``)
 ==========  ==============  ======  =====  =======  ========  =====  ==========  ==============================================
 
 WNS of lane-01 is the synthesis report without its layout estimate. Overflow is that of global placement up to lane-06 and that of global routing from lane-07 on, and ``not kept`` marks a log that a later run overwrote. DRC counts the router's violations. Hold of lane-05 is at SS. Area is the placed cell area without taps. For the top, overflow counts the tracks that global routing left over before detailed routing, and area is the standard-cell area without the lanes, the SRAMs and the taps. A dash stands for a figure that the stage does not give.

@@ -22,19 +22,19 @@ bsf_lane_spares,bench_idle_start_ns,106.1
 bsf_lane_spares,bench_pixels_per_cycle,64
 bsf_lane_spares,bench_workload_end_ns,40919.2
 bsf_lane_spares,bench_workload_start_ns,38690.4
-bsf_lane_spares,cell_area_um2,3303.68
+bsf_lane_spares,cell_area_um2,3282.32
 bsf_lane_spares,core_area_um2,5068.71
 bsf_lane_spares,die_area_um2,5412.1
-bsf_lane_spares,excepted_endpoints,4862
+bsf_lane_spares,excepted_endpoints,4866
 bsf_lane_spares,exceptions,16
-bsf_lane_spares,hold_slack_ns,0.013315
+bsf_lane_spares,hold_slack_ns,0.009565
 bsf_lane_spares,max_delays_ns,12.541
 bsf_lane_spares,period_ns,0.941
-bsf_lane_spares,power_mw,1.31346
-bsf_lane_spares,setup_slack_ns,0.073194
-bsf_lane_spares,synth_cells,18736
-bsf_lane_spares,timed_endpoints,18156
-bsf_lane_spares,wire_length_um,87275.7
+bsf_lane_spares,power_mw,1.31391
+bsf_lane_spares,setup_slack_ns,0.10338
+bsf_lane_spares,synth_cells,16950
+bsf_lane_spares,timed_endpoints,18164
+bsf_lane_spares,wire_length_um,79918.9
 bsf_top,bench_idle_end_ns,3119.9
 bsf_top,bench_idle_start_ns,106.1
 bsf_top,bench_pixels_per_cycle,64
@@ -94,16 +94,16 @@ bsf_top_spares,bench_idle_start_ns,106.1
 bsf_top_spares,bench_pixels_per_cycle,64
 bsf_top_spares,bench_workload_end_ns,40919.2
 bsf_top_spares,bench_workload_start_ns,38690.4
-bsf_top_spares,cell_area_um2,4760.73
+bsf_top_spares,cell_area_um2,4891.58
 bsf_top_spares,core_area_um2,98760
 bsf_top_spares,die_area_um2,100172
-bsf_top_spares,excepted_endpoints,5929
+bsf_top_spares,excepted_endpoints,5946
 bsf_top_spares,exceptions,15
-bsf_top_spares,hold_slack_ns,0.007759
+bsf_top_spares,hold_slack_ns,0.003944
 bsf_top_spares,max_delays_ns,10.941
 bsf_top_spares,period_ns,0.941
-bsf_top_spares,power_mw,131.538
-bsf_top_spares,setup_slack_ns,0.01736
-bsf_top_spares,synth_cells,16184
-bsf_top_spares,timed_endpoints,30061
-bsf_top_spares,wire_length_um,584398
+bsf_top_spares,power_mw,131.766
+bsf_top_spares,setup_slack_ns,0.009654
+bsf_top_spares,synth_cells,16296
+bsf_top_spares,timed_endpoints,30215
+bsf_top_spares,wire_length_um,619273

@@ -86,7 +86,8 @@ $(BUILD)/bsf_top/final.gds: $(BUILD)/bsf_top/final.def flow/bsf_top/gds.py $(BUI
 
 $(eval $(call views_of,bsf_top))
 
-doc/images/bsf_top.png: $(BUILD)/bsf_top/final.def flow/bsf_top/image.tcl
+# the release's top, with its ECO stage and spares
+doc/images/bsf_top.png: $(SPARES_TOP)/final.def flow/bsf_top/image.tcl
 	@$(call draw_layout,bsf_top,$<,$@)
 
 # the whole sign-off of the routed top, once the lane has its own
