@@ -306,11 +306,11 @@ FIFO reset                  no stale word after a core reset, whatever the    ``
 idle power, bit set         stated, not judged                                ``check-power-free``            final netlists
 ==========================  ================================================  ==============================  ==========================
 
-The enable test is the testbench's ``enable`` run (``eco/bsf_top_tb_enable.patch``). Lane 0's PHY keeps only the 16 credits of its link reset while it is held, so lane 0's two tile buffers fill and the next tile's first beat waits in the ingress. Four steps then write ``CTRL`` while the beat waits: from 0x03 to 0x01 with tile 3's first two beats held (``STATUS`` must read 0x10301 before and after, and lane 1 must send 384 words), from 0xFF to 0xFD just after a first beat's transfer, around a first beat in the skid register behind a one-beat tile, and 0x01 then 0x03 while the pass-2 tile of a three-pass case waits. Each lane's words are compared with the model's case, which holds the words of the same stream with no ``CTRL`` writes. While lane 0 is released, ``STATUS`` must show lane 1 pending as long as more than 64 of its words are to come. The sign-off testbench runs the test after the ``starve`` run's own, since sign-off takes twelve runs at most. ``check-enable`` runs it alone in four states.
+The enable test is the testbench's ``enable`` run (``eco/bsf_top_tb_enable.patch``). Lane 0's PHY keeps only the 16 credits of its link reset while it is held, so lane 0's two tile buffers fill and the next tile's first beat waits in the ingress. Four steps then write ``CTRL`` while the beat waits: from 0x03 to 0x01 with tile 3's first two beats held (``STATUS`` must read 0x10301 before and after, and lane 1 must send 384 words), from 0xFF to 0xFD just after a first beat's transfer, around a first beat in the skid register behind a one-beat tile, and 0x01 then 0x03 while the pass-2 tile of a three-pass case waits. A fifth step holds every link but lane 1's until those lanes' tile buffers are full, writes 0x02 and offers a tile, which lane 1 must take within 2,000 cycles, since a disabled lane never holds the ingress. Each lane's words are compared with the model's case, which holds the words of the same stream with no ``CTRL`` writes. While lane 0 is released, ``STATUS`` must show lane 1 pending as long as more than 64 of its words are to come. The sign-off testbench runs the test after the ``starve`` run's own, since sign-off takes twelve runs at most. ``check-enable`` runs it alone in four states.
 
 The FIFO reset check (``scripts/checks/fifo_reset.sv``) takes the lane's FIFO and sender alone. It writes 85 words, so that the pointers stand at gray(21) and the storage holds older words, lets them all leave the link, applies the core reset alone for 16 cycles and writes 17 more words with the receiver holding its credits. It forces the input of the request's synchronizer to a copy of the request delayed by 0, 0.1 or 0.3 ns against the pointer's, and in a second sweep the pointer's against the request's, each over 80 phases of ``clk_tx`` in steps of 20 ps, and checks that the delay seen and the phase are those asked for. A trial fails on a stale word, a word lost, a word never written, a discarded word or a credit count changed by the reset. The check needs the simulator's exit code 0, which a failed assertion of the RTL turns to 1, and the last line ``FIFO RESET PASS``. It runs in under a second. It does not model metastability, and every pointer bit takes the same delay.
 
-The bad cases undo each mend in a copy of the RTL (``tests/cases/faults_bad/``). ``check-enable-bad`` requires release 1.3's ingress to fail every step of the enable test, and ``check-fifo-reset-bad`` requires release 1.3's FIFO to send a stale word at some phases with the request late by 0.3 ns, and none with the pointer late. ``check-capture-free-bad`` applies the two capture gate mutants of ``tests/cases/capture_bad/`` to the release's RTL. Release 1.2's RTL, which answered DECERR at 0x0018 and which release 1.3's bad case also ran, is no longer built.
+The bad cases undo each mend in a copy of the RTL (``tests/cases/faults_bad/``). ``check-enable-bad`` requires release 1.3's ingress to fail every step of the enable test, and an ingress whose wait for the tile buffers counts lane 2 whatever its enable (draw 8 of sign-off's mutants, ``runs/mutants.rst``) to fail the step ``disabled while held`` alone, and ``check-fifo-reset-bad`` requires release 1.3's FIFO to send a stale word at some phases with the request late by 0.3 ns, and none with the pointer late. ``check-capture-free-bad`` applies the two capture gate mutants of ``tests/cases/capture_bad/`` to the release's RTL. Release 1.2's RTL, which answered DECERR at 0x0018 and which release 1.3's bad case also ran, is no longer built.
 
 ``make signoff`` runs ``checks-lane-release`` (the lane's checks of release 1.2 and the FIFO reset check), ``checks-top-release`` (the top's checks below, three at a time) and ``checks-release-bad`` (the bad cases of the spare check, the capture gate checks, the enable test and the FIFO reset check):
 
