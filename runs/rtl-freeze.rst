@@ -18,11 +18,11 @@ ec8c741     far activity registered beside the root gates              setup -38
 
 The outlines that the flow uses, for the limits:
 
-=========  ========================  ========================  =====================================
-level      die (um)                  core (um)                 utilization
-=========  ========================  ========================  =====================================
-lane       86.400 x 62.640           83.808 x 60.480           60.2% at the start, 64.4% routed
-top        414.072 x 241.920         see ``doc/floorplan.rst``  64.7% with the macros, at placement
-=========  ========================  ========================  =====================================
+=========  ========================  ==========================  =====================================
+level      die (um)                  core (um)                   utilization
+=========  ========================  ==========================  =====================================
+lane       86.400 x 62.640           83.808 x 60.480             60.2% at the start, 64.4% routed
+top        414.072 x 241.920         see ``doc/floorplan.rst``   64.7% with the macros, at placement
+=========  ========================  ==========================  =====================================
 
 The top's routed runs ``top-03`` to ``top-08`` were made before the last two changes, so the top must be rebuilt from synthesis on the frozen RTL. The lane's gate-level netlist is unaffected, because both changes lie in the top's own modules.
