@@ -217,7 +217,7 @@ reset alone           effect
                       disabled), every lane's core logic and every transmit FIFO on both sides. ``in_ready`` is
                       low. Register accesses and calibration reads complete with SLVERR (from at most two core
                       cycles after the synchronized reset asserts), and calibration writes still complete. The
-                      links stop at a word boundary, at most three words after the synchronized reset asserts
+                      links stop at a word boundary, at most four words after the synchronized reset asserts
                       (two ``clk_core`` edges after ``rst_core_n`` falls), and keep their credit counts. The
                       tile in progress is cut on every link, so the system must restart the stripe.
 ``rst_cfg_n``         clears the AXI slave and the calibration write side. The data path and the registers keep
